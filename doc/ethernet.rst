@@ -41,7 +41,8 @@ after the SFD (0xD5), which may follow any number of preamble bytes, and ends wh
 Frames shorter than 64 bytes with the FCS, longer than 1,522 bytes, with a bad FCS, with RX_ER or
 cut by a FIFO overflow are marked bad at their last byte. The FIFO holds 4,096 bytes and carries a
 last flag and a good flag with each byte, so the Ethernet side reads at most one byte a cycle and
-the 200 ppm between the two clocks is absorbed by the inter-frame gap.
+the 200 ppm between the two clocks is absorbed by the inter-frame gap. The MAC receives from the end of
+the power-on reset, whether or not ``phy_reset_n`` has risen.
 
 Each FIFO word is a byte with three flags: last, good and cut. Only a last word can carry good or
 cut. Cut marks a frame that lost bytes to a full FIFO or was interrupted by a PHY receive reset, and

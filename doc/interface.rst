@@ -123,7 +123,8 @@ by the state of the board.
        locked)
 
 ``geographic_address`` is sampled at the end of the power-on reset. The slot is its value if below
-36, and 0 otherwise. The MAC and IP addresses are derived from it.
+36, and 0 otherwise. The MAC and IP addresses are derived from the address itself, also at 36 or
+more.
 
 ``phy_reset_n`` is held low during the power-on reset and for 10 ms after it, and for 10 ms after
 a write of bit 5 of ``RESET_CONTROL``.
@@ -480,7 +481,8 @@ Core status and timing
      - 0
      - core
      - no
-     - bit 0 crossing counter valid, 1 sending error frames, 2 playback active, 3 holdover
+     - bit 0 crossing counter valid, 1 error frames forced by the timing (crossing counter not valid, or
+       holdover), 2 playback active, 3 holdover
    * - 0x0121
      - ``CROSSING_COUNTER``
      - 12
@@ -562,7 +564,8 @@ Core status and timing
      - 0
      - core
      - no
-     - output frames with results
+     - output frames with results, counted once per event as the framer forms the frame, also
+       while the output path withholds it after a core reset
    * - 0x012B
      - ``ERROR_FRAME_COUNT``
      - 32
@@ -570,7 +573,8 @@ Core status and timing
      - 0
      - core
      - no
-     - output error frames
+     - output error frames, counted once per event as the framer forms the frame, also
+       while the output path withholds it after a core reset
    * - 0x012C
      - ``INPUT_ERROR_EVENTS``
      - 32
@@ -620,9 +624,13 @@ Offset Name                  Bits Access Content
 4      ``COMMA_ERRORS``      32   RWC    frame starts without a K28.5
 5      ``FRAME_ERRORS``      32   RWC    frames with a wrong link number or crossing number
 6      ``ERROR_FLAG_FRAMES`` 32   RWC    frames received with the error flag set
-7      ``REALIGNMENTS``      32   RWC    alignments completed
+7      ``REALIGNMENTS``      32   RWC    losses of alignment and restarts
 8      ``DELAY_TAP``         7    R      input delay tap in use (0–127)
 ====== ===================== ==== ====== ==================================================
+
+A code error that changes its byte also counts in ``CRC_ERRORS``, and a frame error costs a word
+realignment, which counts in ``REALIGNMENTS``. A single disparity error counts only in
+``DISPARITY_ERRORS``.
 
 Readout, playback and spy
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -359,7 +359,8 @@ of the event, and the input error bit is set when that count is not zero.
 The errors in the last row of the table are found after the towers have been used, so the event is
 only flagged.
 The link is then zeroed from the next frame until it has realigned. With a clean stream a receiver
-realigns within eight frames.
+realigns within eight frames, and within 100 frames when two bad frames with at most one good frame
+between them start a new scan.
 
 The event crossing number is the header crossing number of the lowest-numbered link that is not
 bad. If every link is bad, the event has no results and both output frames are error frames,
@@ -468,7 +469,8 @@ The timing pair carries three bits per crossing at 120 Mb/s, in the order marker
 crossing reset (BCR) and Level-1 accept (L1A), one in each core-cycle slot of the crossing and
 aligned to the start of the crossing at the pin. It is captured by a DDR input register on the core
 clock, so each bit is sampled twice, and ``TIMING_SAMPLE_EDGE`` selects the rising or the falling
-sample (default falling, near the middle of the bit). Where the timing pair lags the bunch clock at
+sample (default falling, near the middle of the bit). The rising sample is taken at the core edge
+that starts the slot, half a core cycle before the falling one. Where the timing pair lags the bunch clock at
 the pins, ``TIMING_SLOT_DELAY`` (0 to 2, default 0) moves the decode by whole core cycles, so the
 marker is taken from slot ``TIMING_SLOT_DELAY``. Both registers are set before the first BCR,
 because a change while the counter runs can misread the bits of one crossing. A marker slot that
@@ -531,7 +533,8 @@ line bit of the earliest link at the input pins and is core cycle k = 0 of the e
 output bit is counted when it leaves the output pins. Frames of one event arrive within one crossing
 of each other, so link skews cover 0 to 14 line bits. When the upstream bit phase falls between two
 core edges, ``t_ref`` is the core edge before the earliest first bit, which adds up to one more
-cycle. Every link's first bit therefore lies in [k = 0, k = 3.8].
+cycle. Every link's first bit therefore lies in [k = 0, k = 3.8]. A frame whose first bit lies
+outside that range may be read or counted missing, and one 6 to 30 crossings off is missing.
 
 Events repeat every 108 cycles and overlap. The event cycle is derived from the crossing counter:
 
@@ -774,7 +777,8 @@ tag is cleared a cycle before the first tower is written.
 
 An own accept looks up the slot of the accepted crossing. The lookup succeeds when the tag equals
 the accepted crossing and the results are final, and the copy to the derandomizer then starts
-within 2 cycles. Otherwise the accept is counted as lost. At the end of the copy the tag is checked
+within 2 cycles. Otherwise the accept is counted as lost. An event without a good link has no tag,
+so an own accept of it is counted as lost. At the end of the copy the tag is checked
 again, and if the slot was overwritten in the meantime the record is discarded and counted as lost.
 A record is committed to the derandomizer only after that check, so a copy cut by a core reset
 is never sent and its accept also counts as lost. The derandomizer pointers are not cleared by a
