@@ -95,8 +95,10 @@ and all Ethernet ports), and ``tools/ram_outreg.py`` moves these 608 flip-flops 
 output registers after synthesis (REGMODE OUTREG, 0.72 ns from clock to output). A flip-flop is
 moved only when it is the single load of its RAM output, on the port's clock, with its clock
 enable tied on and no set or reset, and the port's own output enable and reset are tied off, so
-the netlist does the same as the RTL. The tool refuses to write anything when the count differs
-from the one expected. The whole-design flow must run it between synthesis and placement as
+the netlist does the same as the RTL. A 36-bit read leaves on the pins of both ports, and which
+REGMODE setting registers its DOA half is not documented here, so such a read is moved only whole,
+with both clocks on one net and both settings at OUTREG. The tool refuses to write anything when
+the count differs from the one expected. The whole-design flow must run it between synthesis and placement as
 ``make ooc-playback`` does.
 
 Resources

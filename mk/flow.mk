@@ -42,7 +42,7 @@ LUT_ARITHMETIC_BITS := 10
 
 # Yosys infers block RAM without its output register; the flip-flop behind every read port is
 # moved into it after synthesis, and the count of those flip-flops is checked
-RAM_OUTPUT_REGISTERS := 2336
+RAM_OUTPUT_REGISTERS := 2624
 
 # Optional, off in the release flow: flip-flops that share a synchronous reset net with fewer than
 # SMALL_RESET_GROUP others get the reset in LUT logic instead, so that they can share logic tiles with

@@ -10,14 +10,16 @@ MEMORY_VERILATOR := verilator --binary --timing --timescale 1ps/1ps -Wno-fatal -
 # 24 blocks of 4 and 16-bit ports, 24 blocks read at 4 bits, and 8 blocks of the readout memory
 memory_moved_playback_pattern := 480
 memory_moved_spy_pattern := 96
-memory_moved_readout_pattern := 112
+memory_moved_readout_pattern := 256
 
 # Faults planted in copies of the model: the narrow words over the parity bits, no output
-# register, and the halves of a 36-bit word swapped. Each line is the text and its replacement.
+# register, the halves of a 36-bit word swapped, and the DOA half of a 36-bit read past the output
+# register. Each line is the text and its replacement.
 define MEMORY_PLANTS
 index < 8 ? index : index + 1|index
 wire [35:0] port_b = REGMODE_B == "OUTREG" ? register_b : latch_b;|wire [35:0] port_b = latch_b;
 word = {rows[{address[13:5], 1'b1}], rows[{address[13:5], 1'b0}]};|word = {rows[{address[13:5], 1'b0}], rows[{address[13:5], 1'b1}]};
+data_out_a = WIDE_READ ? port_b[17:0] :|data_out_a = WIDE_READ ? latch_b[17:0] :
 endef
 export MEMORY_PLANTS
 
@@ -59,7 +61,7 @@ memory-model-test: $(MEMORY_BUILD)/patterns_netlist.v ## DP16KD model at every p
 	vvp -n $(MEMORY_BUILD)/model.vvp +cycles=2000 > $(MEMORY_BUILD)/model_icarus.log 2>&1; \
 	  grep -q '^PASS memory_models_tb' $(MEMORY_BUILD)/model_icarus.log \
 	  || { grep -m 10 -E 'DP16KD|FAIL' $(MEMORY_BUILD)/model_icarus.log; echo "memory_models_tb failed in Icarus"; exit 1; }
-	@for plant in 1 2 3; do \
+	@for plant in 1 2 3 4; do \
 	  $(call memory-plant,$(MEMORY_BUILD)/plant_$$plant/memory_models.sv,$$plant) || exit 1; \
 	  iverilog -g2012 -s memory_models_tb -o $(MEMORY_BUILD)/plant_$$plant/model.vvp \
 	    $(MEMORY_BUILD)/plant_$$plant/memory_models.sv $(MEMORY_TESTS)/memory_models_tb.sv || exit 1; \

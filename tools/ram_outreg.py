@@ -5,9 +5,13 @@ Yosys infers DP16KD only with unregistered outputs (REGMODE NOREG), whose clock-
 delay is about 4.3 ns in nextpnr's model. Where every data output of a port drives exactly one
 plain flip-flop on the port's clock (clock enable tied on, set/reset tied off, no other load),
 that flip-flop and the port's output register (REGMODE OUTREG, OCE tied on, RST tied off) do
-the same thing (outputs without a load do not count), so the flip-flops are removed and the port is switched to OUTREG. Any other port
-is left alone. The number of flip-flops moved must equal --expect, otherwise nothing is written
-and the exit code is 1.
+the same thing (outputs without a load do not count), so the flip-flops are removed and the port
+is switched to OUTREG. Any other port is left alone. The number of flip-flops moved must equal
+--expect, otherwise nothing is written and the exit code is 1.
+
+A 36-bit read of the pseudo dual port comes out on DOA and DOB. Which of the two REGMODE settings
+registers the DOA half is not documented here, so such a read is moved only as a whole, with both
+clocks on one net, and both REGMODE settings and both OCE pins are set alike.
 """
 import argparse
 import json
@@ -48,20 +52,33 @@ def main() -> int:
             for bit in bits:
                 loads.setdefault(bit, []).append((name, pin))
 
+    def width(cell, port):
+        value = cell["parameters"].get(f"DATA_WIDTH_{port}", "")
+        try:
+            return int(value, 2) if set(value) <= {"0", "1"} and len(value) > 8 else int(value)
+        except ValueError:
+            return 0
+
     moved = []
     ports = 0
     for name, cell in sorted(cells.items()):
         if cell["type"] != "DP16KD":
             continue
-        for port in "AB":
-            connections = cell["connections"]
-            if cell["parameters"].get(f"REGMODE_{port}") != "NOREG":
+        connections = cell["connections"]
+        wide_read = width(cell, "B") == 36
+        # a wide read is port B on the pins of both ports
+        groups = [("B", "AB")] if wide_read else [("A", "A"), ("B", "B")]
+        for port, pins in groups:
+            if any(cell["parameters"].get(f"REGMODE_{side}") != "NOREG" for side in pins):
                 continue
-            if connections.get(f"OCE{port}") != ["1"] or connections.get(f"RST{port}") != ["0"]:
+            if connections.get(f"OCE{port}") != ["1"] or any(connections.get(f"RST{side}") != ["0"] for side in pins):
                 continue
             clock = connections.get(f"CLK{port}")
+            if any(connections.get(f"CLK{side}") != clock for side in pins):
+                continue
             outputs = {pin: bits[0] for pin, bits in connections.items()
-                       if pin.startswith(f"DO{port}") and isinstance(bits[0], int) and loads.get(bits[0])}
+                       if pin[:3] in {f"DO{side}" for side in pins}
+                       and isinstance(bits[0], int) and loads.get(bits[0])}
             registers = {}
             for pin, bit in outputs.items():
                 sinks = loads.get(bit, [])
@@ -72,7 +89,9 @@ def main() -> int:
             for pin, register in registers.items():
                 connections[pin] = cells[register]["connections"]["Q"]
                 moved.append(register)
-            cell["parameters"][f"REGMODE_{port}"] = "OUTREG"
+            for side in pins:
+                cell["parameters"][f"REGMODE_{side}"] = "OUTREG"
+                connections[f"OCE{side}"] = ["1"]
             ports += 1
 
     if len(moved) != arguments.expect:

@@ -130,6 +130,7 @@ module DP16KD #(
 
   localparam bit SUPPORTED =
     width_known(DATA_WIDTH_A) && width_known(DATA_WIDTH_B) && (!WIDE_READ || WIDE_WRITE)
+    && (!WIDE_READ || REGMODE_A == REGMODE_B)
     && (REGMODE_A == "NOREG" || REGMODE_A == "OUTREG") && (REGMODE_B == "NOREG" || REGMODE_B == "OUTREG")
     && DECODE_A[39:24] == "0b" && DECODE_B[39:24] == "0b"
     && (RESETMODE == "SYNC" || RESETMODE == "ASYNC")
@@ -262,14 +263,11 @@ module DP16KD #(
   end
 
   // In the pseudo dual port the B read comes out on DOB, and at 36 bits its lower half on DOA.
-  // That half passes the output register of port B as REGMODE_A selects, because the flow moves
-  // only the register behind DOB and leaves REGMODE_A at NOREG. nextpnr sets the two alike for
-  // the pseudo dual port primitive, and what the device does with them unlike is not documented
-  // here.
+  // Which REGMODE registers that half is not documented here, so a 36-bit read is modelled only
+  // with the two set alike, as the flow sets them.
   wire [35:0] port_a = REGMODE_A == "OUTREG" ? register_a : latch_a;
   wire [35:0] port_b = REGMODE_B == "OUTREG" ? register_b : latch_b;
-  wire [17:0] wide_low = REGMODE_A == "OUTREG" ? register_b[17:0] : latch_b[17:0];
-  wire [17:0] data_out_a = WIDE_READ ? wide_low : WIDE_WRITE ? 18'd0 : port_a[17:0];
+  wire [17:0] data_out_a = WIDE_READ ? port_b[17:0] : WIDE_WRITE ? 18'd0 : port_a[17:0];
   wire [17:0] data_out_b = WIDE_READ ? port_b[35:18] : port_b[17:0];
 
   assign {DOA17, DOA16, DOA15, DOA14, DOA13, DOA12, DOA11, DOA10, DOA9,

@@ -48,16 +48,17 @@ module spy_pattern (
   always_ff @(posedge eth_clock) eth_data <= eth_read_data;
 endmodule
 
+// the event ring's use, with one clock on both ports and the read 36 bits wide
 module readout_pattern (
-  input  logic         write_clock,
+  input  logic         clock,
   input  logic         write_enable,
   input  logic [9:0]   write_address,
   input  logic [127:0] write_data,
-  input  logic         read_clock,
   input  logic [9:0]   read_address,
   output logic [127:0] read_data
 );
   readout_memory #(.WIDTH(128), .DEPTH(1024)) memory (
-    .write_clock, .write_enable, .write_address, .write_data, .read_clock, .read_address, .read_data
+    .write_clock(clock), .write_enable, .write_address, .write_data, .read_clock(clock), .read_address,
+    .read_data
   );
 endmodule

@@ -63,12 +63,12 @@ module mapped_memories_tb;
   logic [127:0] readout_out [2];
 
   readout_pattern readout_rtl (
-    .write_clock(clock), .write_enable(readout_write), .write_address(readout_write_address),
-    .write_data(readout_data), .read_clock(clock), .read_address(readout_read_address), .read_data(readout_out[0])
+    .clock, .write_enable(readout_write), .write_address(readout_write_address), .write_data(readout_data),
+    .read_address(readout_read_address), .read_data(readout_out[0])
   );
   readout_pattern_netlist readout_netlist (
-    .write_clock(clock), .write_enable(readout_write), .write_address(readout_write_address),
-    .write_data(readout_data), .read_clock(clock), .read_address(readout_read_address), .read_data(readout_out[1])
+    .clock, .write_enable(readout_write), .write_address(readout_write_address), .write_data(readout_data),
+    .read_address(readout_read_address), .read_data(readout_out[1])
   );
 
   // stimulus after each falling edge, within small windows so that reads meet earlier writes

@@ -11,8 +11,6 @@ module memory_case #(
   parameter int WIDTH_A = 18,
   parameter int WIDTH_B = 18,
   parameter REGMODE = "NOREG",
-  // register mode of the lower half of a 36-bit read, which leaves on DOA
-  parameter REGMODE_LOW = REGMODE,
   parameter WRITEMODE_A = "NORMAL",
   parameter WRITEMODE_B = "NORMAL",
   parameter RESETMODE = "SYNC",
@@ -85,7 +83,7 @@ module memory_case #(
   logic [2:0]  select_a = '0, select_b = '0;
 
   DP16KD #(
-    .DATA_WIDTH_A(WIDTH_A), .DATA_WIDTH_B(WIDTH_B), .REGMODE_A(REGMODE_LOW), .REGMODE_B(REGMODE),
+    .DATA_WIDTH_A(WIDTH_A), .DATA_WIDTH_B(WIDTH_B), .REGMODE_A(REGMODE), .REGMODE_B(REGMODE),
     .RESETMODE(RESETMODE), .ASYNC_RESET_RELEASE(RESETMODE), .CSDECODE_A(DECODE), .CSDECODE_B(DECODE),
     .WRITEMODE_A(WRITEMODE_A), .WRITEMODE_B(WRITEMODE_B), .GSR("DISABLED")
   ) block (
@@ -122,10 +120,7 @@ module memory_case #(
   logic [35:0] held [2];
 
   function automatic logic [35:0] port_out(input int port);
-    logic [35:0] value;
-    value = REGMODE == "OUTREG" ? held[port] : latch[port];
-    if (PSEUDO && WIDTH_B == 36) value[17:0] = REGMODE_LOW == "OUTREG" ? held[port][17:0] : latch[port][17:0];
-    return value;
+    return REGMODE == "OUTREG" ? held[port] : latch[port];
   endfunction
 
   function automatic logic [35:0] seen(input int port, input int width);
@@ -262,7 +257,7 @@ module memory_models_tb;
     return index == 5 ? 36 : index == 4 ? 18 : index == 3 ? 9 : 1 << index;
   endfunction
 
-  localparam int CASES = 2 * (25 + 6) + 2;
+  localparam int CASES = 2 * (25 + 6);
 
   logic clock = 1'b0;
   logic run = 1'b0;
@@ -292,15 +287,6 @@ module memory_models_tb;
         .RESETMODE(b % 2 ? "ASYNC" : "SYNC"), .CHIP_SELECT(b == 2), .SEED(INDEX + 7)
       ) check (.clock, .run, .checks(checks[INDEX]), .errors(errors[INDEX]));
     end
-  end
-
-  // the pseudo dual port as the flow leaves it: the register behind DOB moved, REGMODE_A at NOREG
-  for (genvar b = 0; b < 2; b++) begin : g_flow
-    localparam int INDEX = 62 + b;
-    memory_case #(
-      .WIDTH_A(36), .WIDTH_B(b ? 18 : 36), .REGMODE("OUTREG"), .REGMODE_LOW("NOREG"), .RESETMODE("ASYNC"),
-      .SEED(INDEX + 7)
-    ) check (.clock, .run, .checks(checks[INDEX]), .errors(errors[INDEX]));
   end
 
   initial begin

@@ -186,10 +186,10 @@ Missed targets, failing tests and parts not yet built, each with its reason.
     has not been settled.
 13. The DP16KD bit layout of every mode follows Yosys's mapping and the project's model, and no
     copy of the device's memory documentation was at hand to cite for it. For the 36-bit read of
-    the 16 readout memories Yosys takes the lower half from DOA where nextpnr's lowering of
-    PDPW16KD puts it on DOB, and `tools/ram_outreg.py` moves only the DOB half into the output
-    register (REGMODE_A NOREG, REGMODE_B OUTREG), a combination nextpnr never produces for that
-    mode. On hardware these memories may swap halves or deliver half a word a cycle late.
+    the 16 event ring memories Yosys takes the lower half from DOA where nextpnr's lowering of
+    PDPW16KD puts it on DOB, so on hardware these memories may swap halves. Their output
+    registers are moved whole, with REGMODE_A and REGMODE_B both OUTREG as nextpnr sets them for
+    that mode, so the timing of the two halves does not depend on the undocumented setting.
 14. Review findings open on the changes of this release (doc/design_review.rst): a decode table
     entry hit by an upset is never repaired until the device is configured again (R5-1); the zero
     row of the lane row buffers is rewritten in cycles when the other port may read it (R5-10);
