@@ -2,15 +2,14 @@
 CI_DIR = $(BUILD)/ci
 # The whole design does not place (runs/placement_legalise), so CI synthesizes it but neither places
 # nor packs it. The longest checks start first.
-CI_CHECKS := synth sim-ci mutation-check lane-test lint model-test cases-check tables-check timing-test \
+CI_CHECKS := synth sim-build sim-ci mutation-check lane-test lint model-test cases-check tables-check timing-test \
   settings-test link-test results-test readout-test eth-test bus-test host-test playback-test clocking-test \
   pinplan-check sim-eth sim-board sim-icarus memory-model-test
 CI_JOBS ?= 6
 
-# sim-eth and sim-board reuse the board testbench that sim-ci builds, so they wait rather than build it
-# twice at once
-ci-sim-eth: ci-sim-ci
-ci-sim-board: ci-sim-ci
+# sim-ci, sim-eth and sim-board share the board testbench, so they wait for its build rather than
+# build it three times at once
+ci-sim-ci ci-sim-eth ci-sim-board: ci-sim-build
 
 ci-%:
 	@mkdir -p $(CI_DIR)

@@ -56,7 +56,7 @@ sim-verdicts = cat $(foreach run,$(2),$(1)/$(run)/verdict) 2>/dev/null; \
     grep -q ': pass,' $(1)/$$run/verdict 2>/dev/null || { echo "first failure: $$run"; exit 1; }; \
   done
 
-.PHONY: sim sim-ci sim-scenarios sim-selftest sim-long sim-icarus sim-coverage
+.PHONY: sim sim-build sim-ci sim-scenarios sim-selftest sim-long sim-icarus sim-coverage
 
 $(SIM_EXE): $(SIM_TOP_SOURCES) $(SIM_MAIN)
 	$(call require,rtl/top/jet_board_top.sv,sim)
@@ -78,15 +78,27 @@ $(SIM_COVERAGE_EXE): $(SIM_TOP_SOURCES) $(SIM_MAIN)
 	$(SIM_VERILATOR) --coverage-line $(SIM_TOP_DEFINES) $(SIM_PROBE_DEFINES) -Mdir $(@D) $(SIM_TOP_SOURCES) $(SIM_MAIN) \
 	  > $(@D)/../build.log 2>&1 || { grep -E '^%Error' $(@D)/../build.log | head -20; exit 1; }
 
+sim-build: $(SIM_EXE) $(SIM_STANDIN_EXE) ## build the board testbench and its stand-in board
+
 sim: $(SIM_EXE) ## run one vector case on the board: make sim CASE=name [SIM_ARGS=+plusargs]
 	$(SIM_RUN) $(SIM_EXE) $(CASE) $(SIM_BUILD)/runs/$(CASE) +preamble_frames=$(SIM_PREAMBLE_FRAMES) $(SIM_ARGS)
 
-# every run goes ahead so that the report lists them all, and the target then fails on the first
+# every run goes ahead, the scenarios first because they are the longest, SIM_CI_JOBS at a time, so
+# that the report lists them all; the target then fails on the first and shows the end of its log
+SIM_CI_JOBS ?= 3
+
 sim-ci: $(SIM_EXE) sim-selftest ## run the CI vector cases and the reset and relock scenarios
-	-@$(foreach run,$(SIM_CI_CASES),$(SIM_RUN) $(SIM_EXE) $(run) $(SIM_BUILD)/runs/$(run) \
-	  +preamble_frames=$(SIM_PREAMBLE_FRAMES);)
-	-@$(MAKE) --no-print-directory sim-scenarios
-	@echo "sim-ci:"; $(call sim-verdicts,$(SIM_BUILD)/runs,$(SIM_CI_CASES) $(SIM_SCENARIOS))
+	@mkdir -p $(SIM_BUILD)/runs
+	@{ $(foreach run,$(SIM_SCENARIOS),echo "$(SIM_RUN) $(SIM_EXE) $(SIM_SCENARIO_CASE) $(SIM_BUILD)/runs/$(run) \
+	    $(SIM_SCENARIO_ARGS) $(sim_scenario_$(run))";) \
+	  $(foreach run,$(SIM_CI_CASES),echo "$(SIM_RUN) $(SIM_EXE) $(run) $(SIM_BUILD)/runs/$(run) \
+	    +preamble_frames=$(SIM_PREAMBLE_FRAMES)";) } > $(SIM_BUILD)/ci_commands
+	@start=$$(date +%s); \
+	xargs -P $(SIM_CI_JOBS) -d '\n' -I{} sh -c '{} > /dev/null 2>&1' < $(SIM_BUILD)/ci_commands || true; \
+	echo "sim-ci: $(words $(SIM_CI_CASES) $(SIM_SCENARIOS)) runs, $(SIM_CI_JOBS) at a time, wall time $$(( $$(date +%s) - start )) s"
+	@for run in $(SIM_CI_CASES) $(SIM_SCENARIOS); do grep -q ': pass,' $(SIM_BUILD)/runs/$$run/verdict 2>/dev/null \
+	  || { echo "---- end of $$run/sim.log"; tail -n 20 $(SIM_BUILD)/runs/$$run/sim.log 2>/dev/null; break; }; done
+	@$(call sim-verdicts,$(SIM_BUILD)/runs,$(SIM_CI_CASES) $(SIM_SCENARIOS))
 
 sim-scenarios: $(SIM_EXE) ## reset each domain alone in mid-traffic and relock PLL_R at each output phase
 	-@$(foreach run,$(SIM_SCENARIOS),$(SIM_RUN) $(SIM_EXE) $(SIM_SCENARIO_CASE) $(SIM_BUILD)/runs/$(run) \
