@@ -307,27 +307,67 @@ so the 4.2 ns margin is known only less the difference between the two.
 Reset-domain crossings
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The timing receiver runs on the core clock with its own reset, so the signals between it and the
-core's part of the timing unit cross reset domains on one clock. A reset asserts asynchronously,
-and a flip-flop it clears can change at any point of a cycle.
+A reset asserts asynchronously, so a flip-flop it clears can change at any point of a cycle. A
+register that the reset does not clear and that takes its data or its enable from such a
+flip-flop through logic can load part of an update, and a retaining register keeps the torn value
+after the reset. Such an event is registered once in the destination's own reset domain before it
+is used, as the accept counters, the write stage of the RGMII receiver and the register handshake
+targets do, or the destination is put under the same reset.
 
-==================  ==================  ============================  ======================================================
-From                To                  Signals                       Why it is safe
-==================  ==================  ============================  ======================================================
-core_reset          timing_reset        crossing counter valid        sampled by one flip-flop, and a second stage follows
-                                                                      before the accept counters, so a metastable sample
-                                                                      settles in a cycle. The accept of that cycle is then
-                                                                      counted as unmatched or not, never half counted.
-timing_reset        core_reset          crossing phase, sub-crossing  the timing reset asserts only at power-on, when the
-                                        count, decode strobe and      core is reset too, or when PLL_R loses lock. While
-                                        bits                          PLL_R drives the core clock, a lock loss starts the
-                                                                      clock sequence, which holds the core in reset before
-                                                                      it runs again. In holdover the phase is already
-                                                                      dropped, and it masks every other signal of the row.
-                                                                      The release is synchronous.
-core_reset          timing_reset        own accept, copy state of     unchanged by the split. A reset in the cycle of an
-                                        the readout                   own accept can leave the own count metastable.
-==================  ==================  ============================  ======================================================
+``make reset-crossing-check`` finds every such crossing in the netlist of ``make synth``
+(``tools/reset_crossings.py``) and compares it with the table below. A crossing is named by the
+reset of its source (From), the reset of its destination (To) and the destination register, or the
+source line of its always block where synthesis renamed the register. A destination that the
+reset sets to a known value within 16 cycles while it is held, and a register without enable or
+feedback, are not crossings. Such a register carries a torn value for one cycle, so when two or
+more of its bits sample the reset's logic, the registers that it feeds are examined in turn. The
+power-on reset is left out, because no register holds anything from before it. Registers and
+memories that no reset of the table under `Resets`_ clears are not examined. Every crossing must
+match a row, and every pattern of a row must match a crossing.
+
+====================  ===================  ==========================================  ==================================================
+From                  To                   Registers                                   Why it is safe
+====================  ===================  ==========================================  ==================================================
+timing_reset          core_reset           timing.bcr_seen, timing.event_cycle,        The timing reset asserts only at power-on, when the
+                                           timing.event_cycle_next,                    core is reset too, or when PLL_R loses lock. While
+                                           timing.orbit_error_count,                   PLL_R drives the core clock, a lock loss starts the
+                                           timing_unit.sv:*                            clock sequence, which holds the core in reset
+                                                                                       before it runs again. In holdover the phase is
+                                                                                       already dropped, and it masks every other signal
+                                                                                       of the row.
+core_reset            timing_reset         accept_counters.sv:43                       The copy events of the readout are registered once
+                                                                                       in the counters' reset domain before they reach
+                                                                                       the count of copies in flight.
+core_reset            timing_reset         event_counter.sv:*                          The clears come from register writes, and the core
+                                                                                       target executes nothing once the retained-write
+                                                                                       block is up, which is before every core reset.
+core_reset            core_power_on_reset  settings.sv:*,                              Bank ages, the copy and the bank switch change only
+                                           core_register_block.settings_block.*,       while the retained-write block is down, which it
+                                           readout_core_registers.sv:*,                is before every core reset. The thresholds are
+                                           core_register_block.target.result_data,     loaded again in every cycle until the timing unit
+                                           core_register_block.target.result_cut       is valid after the reset. The core target and the
+                                                                                       registers that it writes stop at the block.
+lane_left_reset       core_reset           links[*].receiver.datapath.fifo.*,          A lane reset clears the link's alignment, so its
+                                           deskew_fifo.sv:*                            rows are invalid for the event under way, and the
+                                                                                       start of every event loads these registers again.
+lane_right_reset      core_reset           links[*].receiver.datapath.fifo.*,          As for the left lane reset.
+                                           deskew_fifo.sv:*
+eth_reset             power_on_reset       bus.requester[*].handshake.*,               The Ethernet reset is asserted by a flip-flop on
+                                           handshake_requester.sv:*,                   the Ethernet clock, so it reaches these
+                                           register_bus.sv:*, register_protocol.sv:*,  Ethernet-domain registers a fixed delay after an
+                                           reset_control.sv:*, clock_control.sv:*,     edge. The path is not timed by nextpnr.
+                                           jet_board_top.sv:*, phy_reset_n,
+                                           record_sender.sv:*,
+                                           g_readout.readout.sender.*,
+                                           g_readout.readout.eth_registers.*
+divider_right_reset   output_reset         output_lane.sv:*, outputs.lane_side.*       The right divider reset asserts only in the clock
+                                                                                       sequence after HOLD, where the core hold, and
+                                                                                       with it the output reset, is already asserted.
+====================  ===================  ==========================================  ==================================================
+
+A register or memory without a reset has no value that the check can hold against a reset. The RGMII receive FIFO pointers and write stage, the derandomizer and event
+ring of the readout and the playback memory are meant to keep their contents across a reset, and
+they are not covered by the check.
 
 The phase is dropped while ``holdover`` or ``!right_clocks_ready`` is seen in the core, both
 through two flip-flops, so a phase taken on the holdover clock is never used after the switch back.

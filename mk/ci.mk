@@ -2,7 +2,7 @@
 CI_DIR = $(BUILD)/ci
 # The whole design does not place (runs/placement_legalise), so CI synthesizes it but neither places
 # nor packs it. The longest checks start first.
-CI_CHECKS := synth sim-ci mutation-check lane-test lint model-test cases-check tables-check timing-test \
+CI_CHECKS := synth reset-crossing-check sim-ci mutation-check lane-test lint model-test cases-check tables-check timing-test \
   settings-test link-test results-test readout-test eth-test bus-test host-test playback-test clocking-test \
   pinplan-check sim-eth sim-board sim-icarus memory-model-test
 CI_JOBS ?= 6
@@ -11,6 +11,9 @@ CI_JOBS ?= 6
 # twice at once
 ci-sim-eth: ci-sim-ci
 ci-sim-board: ci-sim-ci
+
+# the crossing check reads the netlist that the synthesis check writes
+ci-reset-crossing-check: ci-synth
 
 ci-%:
 	@mkdir -p $(CI_DIR)

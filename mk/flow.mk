@@ -83,6 +83,15 @@ $(BUILD)/synth/$(TOP).json: $(BUILD)/synth/inputs.sha $(DP16KD_BLACKBOX)
 .PHONY: synth
 synth: $(BUILD)/synth/$(TOP).json ## synthesize the whole design with synth_ecp5
 
+# The second run drops one listed register from the plan and must fail.
+.PHONY: reset-crossing-check
+reset-crossing-check: $(BUILD)/synth/$(TOP).json ## reset-domain crossings of the synthesized design against the clock and reset plan
+	$(PYTHON) tools/reset_crossings.py $< doc/clocks_resets.rst --list > $(BUILD)/synth/reset_crossings.txt \
+	  || { grep -E '^(FAIL|reset-domain)' $(BUILD)/synth/reset_crossings.txt; exit 1; }
+	! $(PYTHON) tools/reset_crossings.py $< doc/clocks_resets.rst --omit 'settings.sv:*' \
+	  > $(BUILD)/synth/reset_crossings_planted.txt
+	@tail -n 1 $(BUILD)/synth/reset_crossings.txt
+
 PNR_DIR = $(BUILD)/pnr/seed$(SEED)
 
 $(BUILD)/pnr/seed%/inputs.sha: FORCE
