@@ -344,14 +344,21 @@ core_reset            timing_reset         event_counter.sv:*                   
 core_reset            core_power_on_reset  settings.sv:*,                              Bank ages, the copy and the bank switch change only
                                            core_register_block.settings_block.*,       while the retained-write block is down, which it
                                            readout_core_registers.sv:*,                is before every core reset. The thresholds are
-                                           core_register_block.target.result_data,     loaded again in every cycle until the timing unit
-                                           core_register_block.target.result_cut       is valid after the reset. The core target and the
+                                           handshake_target.sv:*                       loaded again in every cycle until the timing unit
+                                                                                       is valid after the reset. The core target and the
                                                                                        registers that it writes stop at the block.
 lane_left_reset       core_reset           links[*].receiver.datapath.fifo.*,          A lane reset clears the link's alignment, so its
                                            deskew_fifo.sv:*                            rows are invalid for the event under way, and the
                                                                                        start of every event loads these registers again.
 lane_right_reset      core_reset           links[*].receiver.datapath.fifo.*,          As for the left lane reset.
                                            deskew_fifo.sv:*
+lane_left_reset       power_on_reset       handshake_target.sv:*                       The result is loaded an edge after the execution,
+                                                                                       enabled by a single sample of the strobe, from the
+                                                                                       last of two read stages without reset. A reset
+                                                                                       that half clears the first stage has dropped the
+                                                                                       strobe a cycle before that value reaches the last.
+lane_right_reset      power_on_reset       handshake_target.sv:*                       As for the left lane reset.
+phy_receive_reset     power_on_reset       handshake_target.sv:*                       As for the left lane reset.
 eth_reset             power_on_reset       bus.requester[*].handshake.*,               The Ethernet reset is asserted by a flip-flop on
                                            handshake_requester.sv:*,                   the Ethernet clock, so it reaches these
                                            register_bus.sv:*, register_protocol.sv:*,  Ethernet-domain registers a fixed delay after an

@@ -499,8 +499,8 @@ Signal                   Bits From     Meaning
 ``acknowledge_tag``      2    target   acknowledge tag, power-on reset only
 ``result_cut``           1    target   1 when the access was cut off by a reset (status 3)
 ``result_data``          32   target   read data of the access, stable before the tag changes
-``target_ready``         1    target   ready level, low from the reset's assertion to the edge
-                                       after its release
+``target_ready``         1    target   ready level, low from the reset's assertion to the
+                                       second edge after its release
 ======================== ==== ======== ==========================================================
 
 Every multi-bit wire is read in the other domain only while the tag handshake holds it stable,
@@ -623,21 +623,29 @@ testbench sets it to 0xFFFFFF00 on the right side to reach saturation in a few h
 
 The bus read runs through a two-stage pipeline on the stable access fields (the addressed word of
 each memory and its stale bit, then the register value), so the target waits two edges with the
-fields stable before it executes (``SETTLE_EDGES`` of ``handshake_target``), and a read returns
-the memory as it was two lane cycles before the execution. ``FRAME_ERRORS`` and
+fields stable before it executes (``SETTLE_EDGES`` of ``handshake_target``). The target takes
+the result one edge after the execution, so a read returns the memory as it was one lane cycle
+before the execution. ``FRAME_ERRORS`` and
 ``ERROR_FLAG_FRAMES`` read 0 and have no memory, and the zeroed bit of ``LINK_STATUS`` has an input
 (``zeroed``) that the link receiver as built does not drive.
 
 ``phy_receive_registers`` runs on ``rgmii_rx_clock`` and serves ``RX_FRAMES`` and
-``RX_FCS_ERRORS`` from the counters of the receive MAC, with a one-cycle clear pulse for each. An
+``RX_FCS_ERRORS`` from the counters of the receive MAC, with a one-cycle clear pulse for each. A
+read passes two registers without reset, so it returns the counter as it was two cycles before
+the execution. An
 access to it waits while ``rgmii_rx_clock`` is stopped without a reset, because the handshake
 cannot answer before the target has run.
 
 The power-on reset input of each target must end while the target's domain reset is still
 asserted, so that its release needs no synchronizer.
 
-The acknowledge tag and the result of a target see only the power-on reset, but the domain reset
-reaches their inputs through the strobe. A lane or PHY receive reset, which no retained-write block
-precedes, can therefore assert within the setup window of an execution edge. The tag then takes
-its old or its new value, because the two differ in one bit, but the result may mix the two
-cycles. The core reset always follows its block, which has already stopped the target.
+The acknowledge tag and the result of a target see only the power-on reset, and the domain reset
+reaches them only through flip-flops of the power-on domain. The target samples the reset once
+(``reset_seen``) and its own strobe once (``executed``), and loads the acknowledge and the result
+on the edge after the execution. A lane or PHY receive reset, which no retained-write block
+precedes, can assert within the setup window of an execution edge. The access is then answered
+with status 0 and its whole read data, or it is left unanswered and cut at the release with
+status 3. The read data comes from the decoder's last two pipeline stages, which have no reset,
+so a value that the reset has half cleared arrives a cycle after the strobe has fallen and is
+never loaded. The release is seen by the same sampled reset, so the target's acknowledge is
+loaded and its ready level rises on the second edge after the release of the domain reset.

@@ -1101,8 +1101,8 @@ holds them until the access is answered, and the target reads them without a syn
 cycle of execution. The target returns an acknowledge tag with a result (status and read data) that
 is stable before the tag changes. The requester takes the result in the cycle in which its
 synchronized acknowledge tag first equals its request tag. Each domain also sends a ready level,
-which falls when its reset is asserted and rises on the edge that releases it, the same edge on
-which the acknowledge tag is loaded.
+which falls when its reset is asserted and rises on the second edge after the release, the same
+edge on which the acknowledge tag is loaded.
 
 * The requester issues an access only while the target's synchronized ready level is high. An
   operation that finds it low is answered with status 1 at once and is not retried, also in the two

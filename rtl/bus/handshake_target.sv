@@ -35,12 +35,31 @@ module handshake_target #(
     end
   end
 
-  // ready falls with the reset and rises on the first edge after its release
+  // The acknowledge, the result and every enable that loads them see the domain reset only
+  // through flip-flops of their own power-on domain: reset_seen samples the reset, and executed
+  // samples the strobe. A reset that asserts in the cycle of an execution therefore either lets
+  // the whole result load on the next edge or none of it. The read data is taken an edge after
+  // the execution, from the decoder's read pipeline, whose last two stages have no reset.
+  logic reset_seen, reset_previous, executed;
+
+  /* verilator lint_off SYNCASYNCNET */
+  always_ff @(posedge clock or posedge power_on_reset) begin
+    if (power_on_reset) begin
+      reset_seen <= 1'b1;
+      reset_previous <= 1'b1;
+    end else begin
+      reset_seen <= reset;
+      reset_previous <= reset_seen;
+    end
+  end
+  /* verilator lint_on SYNCASYNCNET */
+
+  // ready falls with the reset and rises on the edge that loads the acknowledge after it
   logic in_reset;
 
   always_ff @(posedge clock or posedge reset) begin
     if (reset) in_reset <= 1'b1;
-    else in_reset <= 1'b0;
+    else in_reset <= reset_seen;
   end
 
   assign ready = !in_reset;
@@ -48,7 +67,7 @@ module handshake_target #(
   // the fields are stable from before the tag change until the acknowledge, so they are
   // read here without a synchronizer
   logic pending, settled;
-  assign pending = !in_reset && !block && request_seen != acknowledge_tag;
+  assign pending = !in_reset && !block && !executed && request_seen != acknowledge_tag;
 
   // a decoder with a read pipeline gets SETTLE_EDGES edges of stable fields before the execution
   generate
@@ -72,28 +91,27 @@ module handshake_target #(
   assign access_address = request_address;
   assign access_write_data = request_write_data;
 
+  always_ff @(posedge clock or posedge power_on_reset) begin
+    if (power_on_reset) executed <= 1'b0;
+    else executed <= access_strobe;
+  end
+
   // acknowledge and result, power-on reset only, so an access executed just before a reset
-  // keeps its status 0. The domain reset is also read as a level to find the release edge,
-  // which is the first edge with the reset low while in_reset is still set.
-  /* verilator lint_off SYNCASYNCNET */
+  // keeps its status 0; the release loads status 3 if a request was cut
   always_ff @(posedge clock or posedge power_on_reset) begin
     if (power_on_reset) begin
       acknowledge_tag <= 2'b00;
       result_cut <= 1'b0;
       result_data <= 32'd0;
-    end else if (in_reset) begin
-      // load at the release edge only
-      if (!reset && request_seen != acknowledge_tag) begin
-        acknowledge_tag <= request_seen;
-        result_cut <= 1'b1;
-        result_data <= 32'd0;
-      end
-    end else if (access_strobe) begin
+    end else if (executed) begin
       acknowledge_tag <= request_seen;
       result_cut <= 1'b0;
       result_data <= request_write ? 32'd0 : access_read_data;
+    end else if (reset_previous && !reset_seen && request_seen != acknowledge_tag) begin
+      acknowledge_tag <= request_seen;
+      result_cut <= 1'b1;
+      result_data <= 32'd0;
     end
   end
-  /* verilator lint_on SYNCASYNCNET */
 
 endmodule

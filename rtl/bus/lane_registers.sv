@@ -197,7 +197,9 @@ module lane_registers #(
   endgenerate
 
   // Read pipeline on the stable access fields: the addressed word of each counter memory, then
-  // the register value. A read returns the memory two lane cycles before its execution.
+  // the register value. Neither stage has a reset, because the target takes the result an edge
+  // after the execution and a half-cleared value must not reach it then. A read returns the
+  // memory one lane cycle before its execution.
   logic [31:0] count_first;
   logic        stale_first;
   logic [1:0]  status_first;

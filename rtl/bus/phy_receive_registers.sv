@@ -46,8 +46,18 @@ module phy_receive_registers (
 
   assign rx_frames_clear = access_strobe && access_write && access_address == 16'h0013;
   assign rx_fcs_errors_clear = access_strobe && access_write && access_address == 16'h0014;
-  assign access_read_data = access_address == 16'h0013 ? rx_frames
-                          : access_address == 16'h0014 ? rx_fcs_errors : 32'd0;
+
+  // read pipeline without reset, two stages deep, so that a receive reset which clears the
+  // counters reaches the target's execution before any half-cleared value reaches its result
+  logic [31:0] read_first, read_word;
+
+  always_ff @(posedge rgmii_rx_clock) begin
+    read_first <= access_address == 16'h0013 ? rx_frames
+                : access_address == 16'h0014 ? rx_fcs_errors : 32'd0;
+    read_word <= read_first;
+  end
+
+  assign access_read_data = read_word;
 
   /* verilator lint_off UNUSEDSIGNAL */
   logic unused;

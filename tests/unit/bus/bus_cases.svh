@@ -52,6 +52,10 @@
             $sformatf("%s: scratch 0x%08x after status %0d", what, scratch, status));
     end else if (status == 0) begin
       check(operation_word(1, 0) != 32'hFFFF_FFFF, $sformatf("%s: read data", what));
+      // the receive counter stands still here, so status 0 must come with exactly its value
+      if (domain == 3)
+        check(operation_word(1, 0) == rx_frames,
+              $sformatf("%s: status 0 with read data 0x%08x for RX_FRAMES 0x%08x", what, operation_word(1, 0), rx_frames));
     end
   endtask
 
@@ -169,6 +173,35 @@
     judge_probe(domain, count_before, scratch_before, $sformatf("reset %0d edges after execution in domain %0d", k, domain),
                 status);
     check(status == 0, $sformatf("HS-3: access executed before the reset of domain %0d keeps status 0", domain));
+  endtask
+
+  // lane or PHY receive reset asserted just after the execution edge, before the result is taken:
+  // status 0 must come with the data read before the reset
+  task automatic reset_at_execution(input int domain);
+    int count_before, status;
+    logic [31:0] scratch_before;
+    rx_frames = 32'h5A5A_0F0F;
+    count_before = executions[domain];
+    scratch_now(scratch_before);
+    build_probe(domain);
+    build[2] = 8'(expected_sequence >> 8);
+    build[3] = 8'(expected_sequence);
+    fork
+      submit();
+      begin
+        forever begin
+          #1;
+          if (domain == 1 ? left.access_strobe : domain == 2 ? right.access_strobe : phy.access_strobe) break;
+        end
+        target_edge(domain);
+        #1;
+        reset_target(domain, 0);
+      end
+    join
+    if (header_status() == 0) expected_sequence = sequence_after(expected_sequence);
+    judge_probe(domain, count_before, scratch_before, $sformatf("reset at the execution in domain %0d", domain),
+                status);
+    check(status == 0, $sformatf("reset at the execution in domain %0d: status %0d", domain, status));
   endtask
 
   // ethernet reset k cycles after the issue of an access to the domain (HS-6)
@@ -645,6 +678,7 @@
       probe_calibration = 1'b0;
       for (int k = 0; k < 16; k++) access_after_release(domain, k);
       for (int k = 0; k < 4; k++) reset_after_execution(domain, k);
+      if (domain != 0) reset_at_execution(domain);
     end
     for (int domain = 0; domain < 4; domain++) begin
       $display("bus: domain %0d around resets: %0d done, %0d not ready, %0d cut off", domain,

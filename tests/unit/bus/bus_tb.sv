@@ -344,7 +344,7 @@ module bus_tb;
     .rx_fcs_errors_clear
   );
 
-  always_ff @(posedge rx_clock) begin
+  always @(posedge rx_clock) begin
     if (rx_frames_clear) rx_frames <= 32'd0;
     if (rx_fcs_errors_clear) rx_fcs_errors <= 32'd0;
   end
