@@ -496,7 +496,7 @@ Core status and timing
      - GA
      - core
      - no
-     - slot in use
+     - slot in use, which changes at a BCR (see Settings in use)
    * - 0x0123
      - ``ORBIT_ERRORS``
      - 32
@@ -809,7 +809,8 @@ Settings in use
    * - ``PLAYBACK_CONTROL``, ``SPY_CONTROL``
      - at the next event boundary (k = 0)
    * - ``INPUT_DELAY``, ``BCR_OFFSET``, ``SLOT_OVERRIDE``
-     - at the next BCR
+     - at the next BCR, all together and with the slot in use (``SLOT``, own accepts and the slot
+       of their records)
    * - ``ACCEPT_OFFSET``, ``READOUT_CONTROL``
      - for the next L1A decoded
    * - ``TIMING_SAMPLE_EDGE``, ``TIMING_SLOT_DELAY``
@@ -850,6 +851,10 @@ Where the table says the order is free, either outcome may occur and both are co
        after the retained-write block is lifted. If it was answered with status 3, it had no effect.
    * - write to ``ACCEPT_OFFSET`` in the cycle an L1A is decoded
      - the L1A uses the old offset
+   * - write to ``INPUT_DELAY``, ``BCR_OFFSET`` or ``SLOT_OVERRIDE`` near a BCR
+     - applied at that BCR when the register takes the value at least 15 core cycles before the
+       BCR's numbering starts, and at the next BCR otherwise (specification, schedule jumps).
+       Against the timing pair the order is free.
    * - playback memory write and playback read of the same word in the same cycle
      - the four towers of that word are undefined in that event, and the memory holds the written
        value. Otherwise a write before the word's row read is used and one after it is not, and

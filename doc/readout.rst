@@ -40,7 +40,7 @@ Port                        Dir Bits Meaning
 ``timing_reset``            in  1    reset of the timing receiver (power-on, or PLL_R unlocked),
                                      core clock: accept counters
 ``event_cycle``             in  7    event cycle k mod 108 from the timing unit
-``slot``                    in  6    own slot in use, from the timing unit
+``slot``                    in  6    slot in use at the last own accept, from the timing unit
 ``geographic_address``      in  6    address straps after their synchronizer
 ``deskew_read_enable``      in  1    deskew read strobe of the event image
 ``deskew_read_slot``        in  5    0-23 row, 24 frame status
@@ -72,7 +72,7 @@ Port                        Dir Bits Meaning
 
 The core signals are those of ``core_top`` (``row_valid``, ``row_eta``, ``row_towers``,
 ``event_crossing``, ``event_crossing_valid``, ``frame_payload``), of the timing unit
-(``event_cycle``, ``slot``, ``l1a_seen``, ``l1a_unmatched``, ``l1a_own``, ``l1a_crossing``) and
+(``event_cycle``, ``l1a_slot`` on ``slot``, ``l1a_seen``, ``l1a_unmatched``, ``l1a_own``, ``l1a_crossing``) and
 of the deskew read bus at the top level. Both decoders answer in the strobe cycle and give zero
 for addresses that are not theirs, so the core decoder's read data can be ORed with that of
 ``core_registers``, which then leaves 0x0126-0x0129 to the readout.

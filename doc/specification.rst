@@ -497,7 +497,7 @@ before the reset is counted as own or not.
 
 The own crossings of a board are those with ``(c − slot) mod 36 = 0``, where the slot is the
 geographic address if it is below 36 and 0 otherwise. An enabled ``SLOT_OVERRIDE`` below 36
-replaces it, and one of 36 or more is ignored.
+replaces it at a BCR (see `Schedule jumps`_), and one of 36 or more is ignored.
 Because an orbit is 3,564 = 99 × 36 crossings, a board keeps the same crossings in every orbit.
 
 Accept offset
@@ -512,8 +512,12 @@ carries the crossing number of its event, so a wrong offset shows at once.
 Schedule jumps
 ~~~~~~~~~~~~~~
 
-``INPUT_DELAY``, ``BCR_OFFSET`` and ``SLOT_OVERRIDE`` are applied at the next BCR. A BCR can move
-the event schedule: the first BCR after a core reset, a BCR with an orbit error, and a BCR that
+``INPUT_DELAY``, ``BCR_OFFSET`` and ``SLOT_OVERRIDE`` are applied together at the next BCR. Up to
+that BCR the crossing counter, the event cycle and the slot in use (the own-crossing test and
+``SLOT``) keep their old values, and all of them change at the first crossing edge that shows the
+BCR's numbering. A write whose register takes the new value fewer than 15 core cycles before that
+edge is applied at the BCR after it. While the crossing counter is not valid, ``SLOT`` shows the
+slot that the next BCR will apply. A BCR can move the event schedule: the first BCR after a core reset, a BCR with an orbit error, and a BCR that
 applies one of these registers. When it does, the output frame in progress is completed and idle
 symbols follow. The idles are moved onto the symbol grid of the new schedule by a filler of 1 to 13
 bits, which is not a symbol, so the link partner realigns once on the next K28.5, well before the
@@ -857,7 +861,7 @@ Offset Bytes Field
 ====== ===== ====================================================================
 0      2     format, 0x0001
 2      1     part, 0 or 1
-3      1     slot
+3      1     slot in use when the L1A was tested as own
 4      4     accept number (``ACCEPT_OWN_COUNT`` after counting this accept)
 8      2     event crossing number (from the frame header)
 10     2     records dropped since the previous record sent, saturating at 65,535

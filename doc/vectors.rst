@@ -166,14 +166,15 @@ Board cases
 A board case also drives the timing pair and the register protocol, and names what the board must
 send over Ethernet. Its ``case.json`` has a ``board`` object, and the folder holds the files that
 the object refers to. The board cases are ``readout_records``, ``dr3_accept_offset``,
-``dr12_accept_burst``, ``spy``, ``playback``, ``dr7_holdover`` and ``core_reset_accepts``, written by
-``model/board_cases.py`` through the generator.
+``dr12_accept_burst``, ``spy``, ``playback``, ``dr7_holdover``, ``core_reset_accepts`` and
+``slot_change_accepts``, written by ``model/board_cases.py`` through the generator.
 
 Crossings in the ``board`` object are counted from ``t_ref(0)``, the event cycle 0 of checked
 event 0. The testbench places the first BCR so that the board numbers ``t_ref(0)`` with
 ``first_crossing + 36·W + input_latency``, which puts every event's header crossing
 ``input_latency`` crossings before its ``t_ref``. The input latency is a multiple of 36, because
-``INPUT_DELAY`` keeps its reset value of 0.
+the schedule stays that of ``INPUT_DELAY`` at its reset value of 0. ``slot_change_accepts``
+writes ``INPUT_DELAY`` only together with ``SLOT_OVERRIDE``, with values that keep that schedule.
 
 ======================== ==========================================================================
 Board key                Value

@@ -482,6 +482,14 @@ core_reset_accepts   L1As in slot 5 before a core reset, during it, between its 
                      BCR is exact and on its line bit, and the four accept counters read
                      over the register protocol count 11 accepts, 4 own, 5 unmatched and
                      none lost.
+slot_change_accepts  ``SLOT_OVERRIDE`` written in mid-orbit from the geographic address 6  settings
+                     to slot 7, and back to 0 in the next orbit, each time with an         at a BCR
+                     ``INPUT_DELAY`` that keeps the schedule. ``SLOT`` reads the old slot
+                     until the BCR that applies the write and the new one after it, an
+                     L1A is own by the slot of the last BCR before it, records come only
+                     for the two own accepts of slot 6 events with slot 6 in the header,
+                     the own accepts of slot 7 are lost because the links keep sending
+                     slot 6 crossings, and every output frame stays exact at 96 crossings
 dr3_accept_offset    L1As at offsets 399 to 402 with ``ACCEPT_OFFSET`` at each of these    DR-3
                      values, at 539 to 541 with it at 540 (the largest supported), and one
                      at 600, beyond the ring; a record only where the offsets match, and

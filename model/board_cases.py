@@ -10,7 +10,10 @@ HOST_IP = 0xC0A82401
 RECORD_PORT = 50002
 
 # register map
+INPUT_DELAY = 0x0112
 ACCEPT_OFFSET = 0x0113
+SLOT_OVERRIDE = 0x0115
+SLOT = 0x0122
 CALIBRATION = 0x0140
 SCALE = 0x0180
 ACCEPT_COUNT = 0x0126
@@ -59,6 +62,7 @@ class BoardPlan:
     modes: dict = field(default_factory=dict)
     core_reset: dict = None
     invalid: list = field(default_factory=list)
+    slot_changes: list = field(default_factory=list)
 
     @property
     def header_crossing(self):
@@ -97,8 +101,9 @@ class BoardPlan:
         events = [event for event in events if event >= 0]
         accepts = [(self.base + at, offset) for at, offset in self.accepts]
         invalid = [(self.base + first, self.base + last) for first, last in self.invalid]
+        slot_changes = [(self.base + first, slot) for first, slot in self.slot_changes]
         return readout.readout(accepts, self.ring(events), self.slot, self.geographic_address,
-                               enabled=enabled, invalid=invalid)
+                               enabled=enabled, invalid=invalid, slot_changes=slot_changes)
 
     def section(self):
         # a closing query waits for the last response, which a long block read would otherwise
@@ -267,6 +272,47 @@ def core_reset_accepts(plan, reset_event, length_ns):
     plan.checks["end"] = end + 200
     kinds = [item.kind for item in outcome.outcomes]
     assert kinds.count("recorded") == 4 and kinds.count("unmatched") == 5, kinds
+    return outcome
+
+
+def slot_change_accepts(plan, new_slot):
+    """SLOT_OVERRIDE written in mid-orbit to new_slot, and back to the geographic address in the
+    next orbit. INPUT_DELAY is written with it so that the event schedule does not move. Accepts of
+    both slots' crossings before and after each BCR that applies a write, and SLOT read around
+    them."""
+    readout_setup(plan, -1400)
+    bcr = [-(BCR_LEAD + plan.slot) + frames.ORBIT * orbit for orbit in range(3)]
+    delay = (3 * (plan.slot - new_slot)) % 108
+
+    def accept_near(at, slot):
+        while not readout.own(readout.named_crossing(plan.base + at, readout.DEFAULT_OFFSET), slot):
+            at += 1
+        plan.accept(at, readout.DEFAULT_OFFSET)
+
+    plan.request(bcr[0] + 80, write(INPUT_DELAY, delay), write(SLOT_OVERRIDE, 0x8000 | new_slot),
+                 read(SLOT, expect=[plan.slot]))
+    plan.request(bcr[1] - 200, read(SLOT, expect=[plan.slot]))
+    plan.request(bcr[1] + 80, read(SLOT, expect=[new_slot]), write(INPUT_DELAY, 0), write(SLOT_OVERRIDE, 0),
+                 read(SLOT, expect=[new_slot]))
+    plan.request(bcr[2] - 200, read(SLOT, expect=[new_slot]))
+    plan.request(bcr[2] + 80, read(SLOT, expect=[plan.slot]))
+
+    # an accept is tested with the slot of the last BCR before its crossing
+    for at, slot in ((frames.CROSSING_STEP * 4 + 400, plan.slot), (frames.CROSSING_STEP * 20 + 400, new_slot),
+                     (bcr[1] + 12, new_slot), (bcr[1] + 60, plan.slot),
+                     (bcr[1] + 1200, new_slot), (bcr[1] + 1260, plan.slot),
+                     (bcr[2] + 100, plan.slot), (bcr[2] + 160, new_slot)):
+        accept_near(at, slot)
+    assert [at for at, _ in plan.accepts] == sorted(at for at, _ in plan.accepts), plan.accepts
+    plan.slot_changes = [(bcr[1] + 1, new_slot), (bcr[2] + 1, plan.slot)]
+    outcome = plan.model_readout()
+    last = max(at for at, _ in plan.accepts)
+    end = counter_reads(plan, last + 1200, outcome)
+    plan.files["expected_records.hex"] = record_lines(outcome)
+    plan.checks["records"] = dict(mode="exact", count=len(outcome.records))
+    plan.checks["end"] = end + 200
+    kinds = [item.kind for item in outcome.outcomes]
+    assert kinds == ["recorded", "not_own", "lost", "not_own", "lost", "not_own", "recorded", "not_own"], kinds
     return outcome
 
 

@@ -333,6 +333,16 @@ def core_reset_accepts(warmup):
 
 
 @case
+def slot_change_accepts(warmup):
+    rng = np.random.default_rng(906)
+    images = [random_event(rng, int(rng.integers(3, 9))) for _ in range(12)]
+    return board_spec(warmup, "slot_change_accepts", "SLOT_OVERRIDE written in mid-orbit from the "
+                      "geographic address 6 to slot 7 and back, with INPUT_DELAY keeping the schedule; "
+                      "accepts of both slots before and after each crossing reset that applies a write.",
+                      images, lambda plan: board_cases.slot_change_accepts(plan, 7), 0, slot=6)
+
+
+@case
 def dr12_accept_burst(warmup):
     rng = np.random.default_rng(912)
     images = [random_event(rng, int(rng.integers(2, 8))) for _ in range(12)]

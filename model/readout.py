@@ -80,6 +80,7 @@ class Record:
     result: object = None
     parts: tuple = None
     start_ps: int = None
+    slot: int = None
 
 
 def record_header(part, slot, accept_number, crossing, dropped, geographic_address, jets, length):
@@ -144,6 +145,7 @@ class AcceptOutcome:
     accept_number: int = None
     event: RingEvent = None
     commit_index: int = None
+    slot: int = None
 
 
 @dataclass
@@ -180,7 +182,8 @@ def ring_lookup(events, crossing_index, named):
 
 
 def readout(accepts, events, slot, geographic_address=None, enabled=True, release=1, bcr_offset=0,
-            record_ps=RECORD_WIRE_PS, bunch_ps=BUNCH_PERIOD_PS, first_accept_number=0, invalid=()):
+            record_ps=RECORD_WIRE_PS, bunch_ps=BUNCH_PERIOD_PS, first_accept_number=0, invalid=(),
+            slot_changes=()):
     """Outcome of every L1A, the records sent and the counters.
 
     accepts holds (crossing_index, offset) pairs, crossing_index counted from the crossing that
@@ -190,7 +193,9 @@ def readout(accepts, events, slot, geographic_address=None, enabled=True, releas
     the record committed before it, because the count waiting for the next record is written into
     the record by the copy. invalid holds (first, last) spans of crossing indices in which the
     crossing counter is not valid, from a core reset to the first BCR after it, and an accept
-    decoded there is unmatched.
+    decoded there is unmatched. slot_changes holds (first, slot) pairs for a slot that a BCR
+    applies: an accept decoded in crossing index first or later is tested with that slot, and its
+    record carries it.
     """
     geographic_address = slot if geographic_address is None else geographic_address
     outcomes, records = [], []
@@ -209,23 +214,30 @@ def readout(accepts, events, slot, geographic_address=None, enabled=True, releas
             commit_ps, outcome, carried = waiting.pop(0)
             sender_free_ps = start + record_ps
             records.append(Record(outcome.accept_number, outcome.event.crossing, carried,
-                                  outcome.event.result, start_ps=start))
+                                  outcome.event.result, start_ps=start, slot=outcome.slot))
             counters["sent"] += 1
 
     def occupancy(at_ps):
         busy = 1 if sender_free_ps > at_ps else 0
         return len(waiting) + busy
 
+    def slot_at(crossing_index):
+        in_use = slot
+        for first, value in sorted(slot_changes):
+            if crossing_index >= first:
+                in_use = value
+        return in_use
+
     for crossing_index, offset in sorted(accepts):
         named = named_crossing(crossing_index, offset, bcr_offset)
         counters["accept"] += 1
-        outcome = AcceptOutcome(crossing_index, offset, named, "not_own")
+        outcome = AcceptOutcome(crossing_index, offset, named, "not_own", slot=slot_at(crossing_index))
         outcomes.append(outcome)
         if any(first <= crossing_index <= last for first, last in invalid):
             outcome.kind = "unmatched"
             counters["unmatched"] += 1
             continue
-        if not own(named, slot):
+        if not own(named, outcome.slot):
             continue
         own_count += 1
         counters["own"] += 1
@@ -255,7 +267,7 @@ def readout(accepts, events, slot, geographic_address=None, enabled=True, releas
     drain(float("inf"))
 
     for record in records:
-        record.parts = record_parts(record.result, slot, record.accept_number, record.dropped,
+        record.parts = record_parts(record.result, record.slot, record.accept_number, record.dropped,
                                     geographic_address, release)
     return ReadoutResult(outcomes, records, counters)
 

@@ -30,6 +30,7 @@ module timing_unit
   output logic        frame_marker,
   output logic        l1a_own,
   output logic [11:0] l1a_crossing,
+  output logic [5:0]  l1a_slot,
   output logic        l1a_seen,
   output logic        l1a_unmatched,
   output logic        marker_error,
@@ -40,12 +41,11 @@ module timing_unit
 
   // slot from the geographic address pins, which are static but asynchronous
   logic [5:0] address_meta, address_sync;
-  logic [5:0] slot_selected, slot_held;
+  logic [5:0] slot_selected;
 
   always_ff @(posedge core_clock) begin
     address_meta <= geographic_address;
     address_sync <= address_meta;
-    slot_held <= slot_selected;
   end
 
   always_comb begin
@@ -90,9 +90,32 @@ module timing_unit
   logic [1:0] load_delay;
   assign load_delay = decode_delay + 2'd1;
 
+  // settings that the next crossing reset applies
+  logic [11:0] written_offset;
+  logic [6:0]  written_delay;
+  logic [5:0]  written_slot;
+  logic [1:0]  written_load_delay;
+  logic        written_change;
+  logic [11:0] change_history;
+  logic        settled;
+
+  assign written_change = {bcr_offset, input_delay, slot_selected, load_delay}
+                          != {written_offset, written_delay, written_slot, written_load_delay};
+
+  always_ff @(posedge core_clock) begin
+    written_offset <= bcr_offset;
+    written_delay <= input_delay;
+    written_slot <= slot_selected;
+    written_load_delay <= load_delay;
+    change_history <= {change_history[10:0], written_change};
+  end
+
+  // The stages below need twelve cycles to follow a write, so their results enter the next set
+  // only once the settings have stood that long. A crossing reset then never applies a mix of
+  // old and new values, and a register written less than 15 cycles before it waits for the next.
+  assign settled = change_history == '0;
+
   // constants of the schedule
-  // they follow the settings through registered stages; the settings change only while the
-  // board is stopped and take effect at the next crossing reset, so the stages never race
   logic [12:0] bcr_load_sum;
   logic [11:0] bcr_load;
   logic [11:0] bcr_load_mod36_stage [0:7];
@@ -104,7 +127,7 @@ module timing_unit
   logic [6:0]  accept_key_sum;
   logic [5:0]  accept_key;
 
-  assign bcr_load_sum = {1'b0, bcr_offset} + 13'(load_delay);
+  assign bcr_load_sum = {1'b0, written_offset} + 13'(written_load_delay);
 
   always_ff @(posedge core_clock) begin
     bcr_load <= (bcr_load_sum >= 13'(ORBIT_CROSSINGS)) ? 12'(bcr_load_sum - 13'(ORBIT_CROSSINGS))
@@ -128,25 +151,39 @@ module timing_unit
   endgenerate
 
   assign bcr_load_mod36 = bcr_load_mod36_stage[7][5:0];
-  assign accept_key_sum = 7'(accept_mod36_stage[7][5:0]) + 7'(decode_delay) + 7'(slot_held);
+  assign accept_key_sum = 7'(accept_mod36_stage[7][5:0]) + 7'(decode_delay);
 
   always_ff @(posedge core_clock) begin
-    bcr_phase <= (bcr_load_mod36 >= slot_held) ? bcr_load_mod36 - slot_held
-                                               : bcr_load_mod36 + 6'd36 - slot_held;
+    bcr_phase <= (bcr_load_mod36 >= written_slot) ? bcr_load_mod36 - written_slot
+                                                  : bcr_load_mod36 + 6'd36 - written_slot;
     bcr_frame_cycle <= {1'b0, bcr_phase, 1'b0} + {2'b00, bcr_phase};
-    bcr_event_cycle <= (bcr_frame_cycle >= {1'b0, input_delay}) ? 7'(bcr_frame_cycle - {1'b0, input_delay})
-                                                                : 7'(bcr_frame_cycle + 8'd108 - {1'b0, input_delay});
-    accept_key <= (accept_key_sum >= 7'd72) ? 6'(accept_key_sum - 7'd72)
-                : (accept_key_sum >= 7'd36) ? 6'(accept_key_sum - 7'd36) : accept_key_sum[5:0];
+    bcr_event_cycle <= (bcr_frame_cycle >= {1'b0, written_delay}) ? 7'(bcr_frame_cycle - {1'b0, written_delay})
+                                                                  : 7'(bcr_frame_cycle + 8'd108 - {1'b0, written_delay});
+    accept_key <= (accept_key_sum >= 7'd36) ? 6'(accept_key_sum - 7'd36) : accept_key_sum[5:0];
   end
 
-  // crossing counter and its modulo-36 companion
+  // next set, applied whole at a crossing reset
+  logic [11:0] next_load;
+  logic [5:0]  next_phase;
+  logic [6:0]  next_event_cycle;
+  logic [5:0]  next_slot;
+
+  always_ff @(posedge core_clock) begin
+    if (settled) begin
+      next_load <= bcr_load;
+      next_phase <= bcr_phase;
+      next_event_cycle <= bcr_event_cycle;
+      next_slot <= written_slot;
+    end
+  end
+
+  // crossing counter and the own phase (crossing - slot) mod 36
   logic [11:0] crossing_next;
-  logic [5:0]  crossing_mod36;
-  logic [5:0]  crossing_mod36_next;
+  logic [5:0]  crossing_phase;
+  logic [5:0]  crossing_phase_next;
 
   assign crossing_next = (crossing == 12'(ORBIT_CROSSINGS - 1)) ? 12'd0 : crossing + 12'd1;
-  assign crossing_mod36_next = (crossing_mod36 == 6'd35) ? 6'd0 : crossing_mod36 + 6'd1;
+  assign crossing_phase_next = (crossing_phase == 6'd35) ? 6'd0 : crossing_phase + 6'd1;
 
   logic bcr_pending;
   logic bcr_seen;
@@ -157,7 +194,7 @@ module timing_unit
   always_ff @(posedge core_clock or posedge core_reset) begin
     if (core_reset) begin
       crossing <= 12'd0;
-      crossing_mod36 <= 6'd0;
+      crossing_phase <= 6'd0;
       bcr_pending <= 1'b0;
       bcr_seen <= 1'b0;
       timing_valid <= 1'b0;
@@ -169,15 +206,15 @@ module timing_unit
       if (sub_next == 2'd0 && phase_locked) begin
         if (bcr_apply) begin
           bcr_pending <= 1'b0;
-          if (bcr_seen && crossing_next != bcr_load && orbit_error_count != 16'hFFFF)
+          if (bcr_seen && crossing_next != next_load && orbit_error_count != 16'hFFFF)
             orbit_error_count <= orbit_error_count + 16'd1;
-          crossing <= bcr_load;
-          crossing_mod36 <= bcr_load_mod36;
+          crossing <= next_load;
+          crossing_phase <= next_phase;
           bcr_seen <= 1'b1;
           timing_valid <= 1'b1;
         end else begin
           crossing <= crossing_next;
-          crossing_mod36 <= crossing_mod36_next;
+          crossing_phase <= crossing_phase_next;
         end
       end
     end
@@ -189,9 +226,10 @@ module timing_unit
   logic [6:0] event_cycle_next;
 
   assign event_load = (sub_next == 2'd0) && phase_locked && bcr_apply;
-  assign event_cycle_next = event_load ? bcr_event_cycle
+  assign event_cycle_next = event_load ? next_event_cycle
                           : (event_cycle == 7'd107) ? 7'd0 : event_cycle + 7'd1;
 
+  // the slot in use changes with the schedule, and shows the next set while no schedule runs
   always_ff @(posedge core_clock or posedge core_reset) begin
     if (core_reset) begin
       event_cycle <= 7'd0;
@@ -200,14 +238,16 @@ module timing_unit
     end else begin
       event_cycle <= event_cycle_next;
       frame_marker <= timing_valid && (event_cycle_next == 7'd0);
-      slot <= slot_selected;
+      if (event_load || !timing_valid) slot <= next_slot;
     end
   end
 
   // level-1 accept of an own crossing
-  // the accepted crossing is own when the decode crossing is slot + delay + offset modulo 36
+  // the accepted crossing is own when the own phase of the decode crossing is delay + offset
+  // modulo 36, and its record carries the slot in use at that test
   logic        accept_pending;
   logic [11:0] accept_decoded;
+  logic [5:0]  accept_slot;
   logic [12:0] accepted_sum;
 
   assign accepted_sum = {1'b0, accept_decoded} + 13'(ORBIT_CROSSINGS) - {1'b0, accept_offset};
@@ -216,17 +256,21 @@ module timing_unit
     if (core_reset) begin
       accept_pending <= 1'b0;
       accept_decoded <= 12'd0;
+      accept_slot <= 6'd0;
       l1a_own <= 1'b0;
       l1a_crossing <= 12'd0;
+      l1a_slot <= 6'd0;
       accept_count <= '0;
     end else begin
-      accept_pending <= decode_now && timing_valid && l1a_bit && crossing_mod36 == accept_key;
+      accept_pending <= decode_now && timing_valid && l1a_bit && crossing_phase == accept_key;
       accept_decoded <= (crossing >= 12'(decode_delay)) ? crossing - 12'(decode_delay)
                                                        : crossing + 12'(ORBIT_CROSSINGS) - 12'(decode_delay);
+      accept_slot <= slot;
       l1a_own <= accept_pending;
       if (accept_pending) begin
         l1a_crossing <= (accepted_sum >= 13'(ORBIT_CROSSINGS)) ? 12'(accepted_sum - 13'(ORBIT_CROSSINGS))
                                                                : accepted_sum[11:0];
+        l1a_slot <= accept_slot;
         if (accept_count != 16'hFFFF) accept_count <= accept_count + 16'd1;
       end
     end

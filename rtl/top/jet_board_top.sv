@@ -193,7 +193,7 @@ module jet_board_top
   logic [6:0]  event_cycle;
   logic [11:0] crossing, l1a_crossing;
   logic [1:0]  sub_crossing;
-  logic [5:0]  slot;
+  logic [5:0]  slot, l1a_slot;
   logic        timing_valid, frame_marker, l1a_own, l1a_seen, l1a_unmatched, marker_error;
   logic [15:0] orbit_error_count, reference_error_count, accept_count;
 
@@ -223,6 +223,7 @@ module jet_board_top
     .frame_marker,
     .l1a_own,
     .l1a_crossing,
+    .l1a_slot,
     .l1a_seen,
     .l1a_unmatched,
     .marker_error,
@@ -678,7 +679,7 @@ module jet_board_top
       .core_power_on_reset,
       .timing_reset,
       .event_cycle,
-      .slot,
+      .slot(l1a_slot),
       .geographic_address(geographic_address_core),
       .deskew_read_enable(image_request_enable),
       .deskew_read_slot(image_request_slot),

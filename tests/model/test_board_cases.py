@@ -13,6 +13,7 @@ COLUMNS = columns()
 ORBIT = 3564
 OWN_STEP = 36
 REGISTER_OPS = {"read", "write", "block_read", "block_write", "query"}
+SLOT_OVERRIDE = 0x0115
 
 
 def board_cases():
@@ -99,9 +100,26 @@ def counter_valid(case, at):
     return not reset_at <= at <= bcr_at
 
 
+def slot_in_use(case, at):
+    # SLOT_OVERRIDE is applied at the next BCR, so an L1A is tested with the value written before
+    # the last BCR ahead of its crossing
+    bcr = at - 1 - (board_number_of_event0(case) + at - 1) % ORBIT
+    slot = case["slot"]
+    writes = []
+    for request in case["board"]["requests"]:
+        for operation in request["ops"]:
+            if operation["code"] == "write" and operation["address"] == SLOT_OVERRIDE:
+                assert "at" in request, "a SLOT_OVERRIDE write needs a fixed crossing"
+                writes.append((request["at"], operation["data"][0]))
+    for written_at, value in sorted(writes):
+        if written_at < bcr:
+            slot = value & 0x3F if value & 0x8000 and value & 0x3F < 36 else case["slot"]
+    return slot
+
+
 def test_accept_offsets_and_ring_depth():
     # records exist exactly for accepts that name an own crossing whose event is between 58 and
-    # 540 crossings behind the L1A, in the order of their L1As
+    # 540 crossings behind the L1A, in the order of their L1As, and carry the slot in use
     for folder in board_cases():
         case = case_of(folder)
         if case["board"]["checks"].get("records", {}).get("mode") != "exact":
@@ -110,13 +128,18 @@ def test_accept_offsets_and_ring_depth():
         wanted = []
         for at, register in case["board"]["accepts"]:
             crossing = named(case, at, register)
-            if (crossing - case["slot"]) % OWN_STEP or not counter_valid(case, at):
+            slot = slot_in_use(case, at)
+            if (crossing - slot) % OWN_STEP or not counter_valid(case, at):
+                continue
+            # only the header crossings of the stream have events in the ring
+            if (crossing - case["first_crossing"]) % OWN_STEP:
                 continue
             # the event tagged with this crossing has its t_ref on the crossings d + 3564 k
             d = (crossing - board_number_of_event0(case) + latency) % ORBIT
             if 58 <= (at - d) % ORBIT <= 540:
-                wanted.append(crossing)
-        assert [struct.unpack(">H", part_0[8:10])[0] for part_0, _ in records(folder)] == wanted, folder.name
+                wanted.append((crossing, slot))
+        found = [(struct.unpack(">H", part_0[8:10])[0], part_0[3]) for part_0, _ in records(folder)]
+        assert found == wanted, folder.name
 
 
 def test_dr3_sweep_covers_every_offset():

@@ -193,6 +193,21 @@ def test_orbit_wrap_of_the_named_crossing(readout, board):
 
 # derandomizer
 
+def test_slot_applied_at_a_crossing_reset(readout, board):
+    # slot 6 up to a BCR in crossing index 2000, slot 7 from then on; the ring holds slot 6 events
+    events = ring(board, readout, 80, slot=6)
+    before = events[10]
+    after = events[70]
+    accepts = [(before.crossing + 400, 400), (before.crossing + 1 + 400, 400),
+               (after.crossing + 400, 400), (after.crossing + 1 + 400, 400)]
+    assert accepts[1][0] < 2000 < accepts[2][0]
+    result = readout.readout(accepts, events, slot=6, slot_changes=[(2001, 7)])
+    assert [outcome.kind for outcome in result.outcomes] == ["recorded", "not_own", "not_own", "lost"]
+    assert [outcome.slot for outcome in result.outcomes] == [6, 6, 7, 7]
+    assert result.counters == dict(accept=4, own=2, lost=1, unmatched=0, dropped=0, sent=1)
+    assert result.records[0].parts[0][3] == 6 and result.records[0].parts[1][3] == 6
+
+
 def test_ninth_record_of_a_burst_is_dropped(readout, board):
     events = ring(board, readout, 40)
     accepts = [(event.crossing + 400, 400) for event in events[:12]]

@@ -23,16 +23,24 @@ module timing_unit_tb;
   logic [11:0] l1a_crossing;
   logic [15:0] orbit_errors, reference_errors, accepts;
 
+  logic [5:0] l1a_slot;
+  logic [11:0] bcr_offset = 12'd0;
+  logic [6:0] input_delay = 7'd0;
+  logic slot_override_enable = 1'b0;
+  logic [5:0] slot_override = 6'd0;
+
   int failures = 0;
   int checks = 0;
   int slot_delay = 0;
   int release_phase = 0;
   int seed = 1;
+  bit settings_mode = 1'b0;
 
   initial begin
     void'($value$plusargs("slot_delay=%d", slot_delay));
     void'($value$plusargs("release_phase=%d", release_phase));
     void'($value$plusargs("seed=%d", seed));
+    settings_mode = $test$plusargs("settings");
   end
 
   always #(CORE_PERIOD / 2) core_clock = ~core_clock;
@@ -64,11 +72,11 @@ module timing_unit_tb;
     .core_clock(core_clock), .timing_reset(timing_reset), .core_reset(core_reset),
     .timing_sample(timing_sample), .holdover(1'b0), .clocks_ready(clocks_ready),
     .crossing_reference_sample(reference), .geographic_address(geographic_address),
-    .sample_edge_rising(1'b0), .slot_delay(2'(slot_delay)), .bcr_offset(12'd0), .accept_offset(12'd400),
-    .input_delay(7'd0), .slot_override_enable(1'b0), .slot_override(6'd0),
+    .sample_edge_rising(1'b0), .slot_delay(2'(slot_delay)), .bcr_offset(bcr_offset), .accept_offset(12'd400),
+    .input_delay(input_delay), .slot_override_enable(slot_override_enable), .slot_override(slot_override),
     .event_cycle(event_cycle), .crossing(crossing), .sub_crossing(sub_crossing), .slot(slot),
     .timing_valid(timing_valid), .frame_marker(frame_marker), .l1a_own(l1a_own),
-    .l1a_crossing(l1a_crossing), .l1a_seen(l1a_seen), .l1a_unmatched(l1a_unmatched),
+    .l1a_crossing(l1a_crossing), .l1a_slot(l1a_slot), .l1a_seen(l1a_seen), .l1a_unmatched(l1a_unmatched),
     .marker_error(marker_error), .orbit_error_count(orbit_errors),
     .reference_error_count(reference_errors), .accept_count(accepts)
   );
@@ -101,9 +109,15 @@ module timing_unit_tb;
     forever begin
       timing_line = send_marker;
       #CORE_PERIOD;
-      timing_line = crossing_index == bcr_at || crossing_index == bcr_at + ORBIT || crossing_index == bcr_in_reset;
+      timing_line = (crossing_index >= bcr_at && (crossing_index - bcr_at) % ORBIT == 0)
+                    || (crossing_index == bcr_in_reset && !settings_mode);
       #CORE_PERIOD;
-      timing_line = is_l1a(crossing_index);
+      if (settings_mode) begin
+        timing_line = crossing_index > bcr_at + 3 && !accepts_stopped;
+        if (timing_line) expect_accept(crossing_index);
+      end else begin
+        timing_line = is_l1a(crossing_index);
+      end
       #CORE_PERIOD;
       crossing_index++;
     end
@@ -112,7 +126,7 @@ module timing_unit_tb;
   // expected crossing number at each crossing edge once a crossing reset has been taken
   always @(posedge core_clock) begin
     #1;
-    if (timing_valid && sub_crossing == 2'd0 && $time > CORE_PERIOD) begin
+    if (timing_valid && sub_crossing == 2'd0 && $time > CORE_PERIOD && !settings_mode) begin
       int expected;
       int own_phase;
       // the generator's count lags the crossing edge by the slot delay
@@ -138,7 +152,7 @@ module timing_unit_tb;
     if (l1a_seen) seen++;
     if (l1a_unmatched) unmatched++;
     if (marker_error) marker_errors++;
-    if (l1a_own) begin
+    if (l1a_own && !settings_mode) begin
       own++;
       checks++;
       if (l1a_crossing != 12'd41) begin
@@ -158,6 +172,143 @@ module timing_unit_tb;
     end
   end
 
+  // Settings written in mid-orbit and near a crossing reset. Each write must take effect whole
+  // at the first crossing reset whose numbering edge comes at least SETTLE_CYCLES after the edge
+  // that samples it: the counter, the event cycle, the slot, the own-accept test and the slot of
+  // an own accept, and none of them earlier.
+  localparam int SETTLE_CYCLES = 14;
+  localparam int ORBIT_CYCLES = 3 * ORBIT;
+  localparam int ADDRESS_SLOT = 5;
+
+  typedef struct {
+    longint landed;
+    int offset;
+    int delay;
+    int slot;
+  } setting_t;
+
+  setting_t written [$];
+  longint cycle = 0;
+  longint first_apply = -1;
+  bit accepts_stopped = 1'b0;
+  int expected_slot [$];
+  int expected_crossing [$];
+
+  always @(posedge core_clock) cycle++;
+
+  function automatic longint apply_edge(input int bcr);
+    return first_apply + longint'(ORBIT_CYCLES) * bcr;
+  endfunction
+
+  // settings applied by crossing reset bcr (0 is the first)
+  function automatic setting_t applied(input int bcr);
+    setting_t result;
+    result = '{landed: 0, offset: 0, delay: 0, slot: ADDRESS_SLOT};
+    if (bcr == 0) return result;
+    foreach (written[i]) if (written[i].landed <= apply_edge(bcr) - SETTLE_CYCLES) result = written[i];
+    return result;
+  endfunction
+
+  function automatic int number_in(input int bcr, input longint crossing_index);
+    return int'((applied(bcr).offset + crossing_index - (bcr_at + longint'(ORBIT) * bcr)) % ORBIT);
+  endfunction
+
+  // the accept of crossing_index is tested with the settings of the last crossing reset before it
+  task automatic expect_accept(input longint crossing_index);
+    int bcr;
+    int accepted;
+    setting_t in_use;
+    bcr = int'((crossing_index - bcr_at - 1) / ORBIT);
+    in_use = applied(bcr);
+    accepted = (number_in(bcr, crossing_index) - 400 + ORBIT) % ORBIT;
+    if ((accepted - in_use.slot + 36 * 100) % 36 == 0) begin
+      expected_crossing.push_back(accepted);
+      expected_slot.push_back(in_use.slot);
+    end
+  endtask
+
+  always @(posedge core_clock) begin
+    #1;
+    if (settings_mode && timing_valid && first_apply < 0) first_apply = cycle;
+    if (settings_mode && timing_valid && sub_crossing == 2'd0) begin
+      int bcr;
+      int number;
+      setting_t in_use;
+      bcr = int'((cycle - first_apply) / ORBIT_CYCLES);
+      in_use = applied(bcr);
+      number = number_in(bcr, crossing_index + (slot_delay > 0 ? 1 : 0));
+      checks++;
+      if (crossing != 12'(number) || slot != 6'(in_use.slot)
+          || event_cycle != 7'((3 * ((number - in_use.slot + 36 * 100) % 36) - in_use.delay + 108) % 108)) begin
+        failures++;
+        if (failures < 10)
+          $display("after crossing reset %0d: crossing %0d, slot %0d, event cycle %0d read %0d, %0d, %0d",
+                   bcr, number, in_use.slot, (3 * ((number - in_use.slot + 3600) % 36) - in_use.delay + 108) % 108,
+                   crossing, slot, event_cycle);
+      end
+    end
+    if (settings_mode && l1a_own) begin
+      checks++;
+      if (expected_crossing.size() == 0) begin
+        failures++;
+        $display("own accept of crossing %0d in slot %0d, none expected", l1a_crossing, l1a_slot);
+      end else begin
+        int crossing_wanted, slot_wanted;
+        crossing_wanted = expected_crossing.pop_front();
+        slot_wanted = expected_slot.pop_front();
+        if (l1a_crossing != 12'(crossing_wanted) || l1a_slot != 6'(slot_wanted)) begin
+          failures++;
+          if (failures < 10)
+            $display("own accept of crossing %0d in slot %0d, expected crossing %0d in slot %0d",
+                     l1a_crossing, l1a_slot, crossing_wanted, slot_wanted);
+        end
+      end
+    end
+  end
+
+  // a write lands at the edge after the call
+  task automatic write_settings(input longint landed, input int offset, input int delay, input bit enable,
+                                input int override);
+    setting_t entry;
+    do begin
+      @(posedge core_clock);
+      #1;
+    end while (cycle < landed - 1);
+    bcr_offset = 12'(offset);
+    input_delay = 7'(delay);
+    slot_override_enable = enable;
+    slot_override = 6'(override);
+    entry = '{landed: landed, offset: offset, delay: delay,
+              slot: (enable && override < 36) ? override : ADDRESS_SLOT};
+    written.push_back(entry);
+  endtask
+
+  task automatic settings_run();
+    int orbit_errors_expected;
+    wait (first_apply >= 0);
+
+    // mid-orbit, then at, one cycle under and well under the settle time, and an ignored slot
+    write_settings(apply_edge(1) - ORBIT_CYCLES / 2, 100, 3, 1'b1, 7);
+    write_settings(apply_edge(2) - SETTLE_CYCLES, 0, 0, 1'b0, 7);
+    write_settings(apply_edge(3) - SETTLE_CYCLES + 1, 3000, 50, 1'b1, 20);
+    write_settings(apply_edge(5) - 1, 3000, 50, 1'b1, 35);
+    write_settings(apply_edge(6) - 200, 3000, 107, 1'b1, 35);
+    write_settings(apply_edge(7) - 5, 1, 107, 1'b1, 35);
+    write_settings(apply_edge(8) - 1000, 1, 107, 1'b1, 40);
+    wait (cycle >= apply_edge(8) + 300);
+    accepts_stopped = 1'b1;
+    #(4 * CROSSING);
+
+    expect_count("own accepts not seen", expected_crossing.size(), 0);
+    expect_count("slot after the last crossing reset", int'(slot), ADDRESS_SLOT);
+    // a crossing reset that moves the numbering counts an orbit error
+    orbit_errors_expected = 0;
+    for (int bcr = 1; bcr <= 8; bcr++)
+      if (applied(bcr).offset != applied(bcr - 1).offset) orbit_errors_expected++;
+    expect_count("orbit errors", int'(orbit_errors), orbit_errors_expected);
+    expect_count("reference errors", int'(reference_errors), 0);
+  endtask
+
   task automatic expect_count(input string name, input int count, input int expected);
     checks++;
     if (count != expected) begin
@@ -175,6 +326,12 @@ module timing_unit_tb;
     timing_reset = 1'b0;
     #(release_phase * CORE_PERIOD);
     core_reset = 1'b0;
+    if (settings_mode) begin
+      settings_run();
+      $display("%0d passed, %0d failed", checks - failures, failures);
+      if (failures != 0) $fatal(1, "timing unit settings test failed");
+      $finish;
+    end
 
     // core reset alone, asserted and released at each sub-crossing
     wait_for_crossing(reset_from);
