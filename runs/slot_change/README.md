@@ -23,10 +23,11 @@ The board case `slot_change_accepts` (geographic address 6) writes `INPUT_DELAY`
 crossings after the next, so the event schedule never moves. It reads `SLOT` after each write and
 200 crossings before each BCR, and sends L1As for crossings of slots 6 and 7 in each orbit. The
 `+settings` runs of `make timing-test` write the three registers at 1, 5, 13, 14, 200, 1,000 and
-16,038 core cycles before a BCR with an L1A in every crossing. The runs before the fix used the
+5,346 core cycles before a BCR with an L1A in every crossing. The runs before the fix used the
 RTL of f49534f, and the unit testbench took `slot` for the accept's slot, which that RTL lacks.
+The runs after it are of 58a52fd.
 
-| Run | Before (f49534f) | After |
+| Run | Before (f49534f) | After (58a52fd) |
 |---|---|---|
 | `slot_change_accepts` | fail, 3 of 5 checks | pass, 5 of 5, 14.2 s alone and 27.8 s in `make sim-board` |
 | `timing-test +settings`, slot delays 0 to 2 | 16,587 passed, 12,829 failed | 29,415 passed, 0 failed |
