@@ -343,7 +343,8 @@ Design            LUT4    TRELLIS_COMB FF    EBR   MULT18X18D Achieved fmax (MHz
 jet lane 15       1,223   1,447        1,912 4     2          178.3 to 182.9
 jet lane 5        1,112   1,320        1,873 4     2          170.3 to 180.5
 event image       1,955   1,985        3,109 0     0          245.5 to 261.3
-================= ======= ============ ===== ===== ========== =============
+================= ======= ============ ===== ===== ========== ====================
+
 Verification
 ------------
 

@@ -106,7 +106,8 @@ read pointer                   Eth. to core  4-bit Gray code, two-stage synchron
 flush count                    Eth. to core  4-bit Gray code, two-stage synchronizer
 ``eth_ready``                  Eth. to core  level, two-stage synchronizer
 record words                   core to Eth.  dual-clock block RAM; a word is read only after the
-                               pointer that covers it has crossed, at least 3 Ethernet cycles after its write
+                                             pointer that covers it has crossed, at least 3 Ethernet
+                                             cycles after its write
 ============================== ============= ========================================================
 
 Every Gray-coded value steps by one per source cycle, and eight records are far from the 16 values
