@@ -4,7 +4,7 @@ CI_DIR = $(BUILD)/ci
 # nor packs it. The longest checks start first.
 CI_CHECKS := synth sim-build reset-crossing-check sim-ci mutation-check lane-test lint model-test cases-check \
   tables-check timing-test settings-test link-test results-test readout-test eth-test bus-test host-test \
-  playback-test clocking-test pinplan-check sim-eth sim-board sim-icarus memory-model-test
+  playback-test clocking-test pinplan-check sim-eth sim-board sim-icarus memory-model-test doc-check
 CI_JOBS ?= 6
 
 # sim-ci, sim-eth and sim-board share the board testbench, so they wait for its build rather than
