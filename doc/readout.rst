@@ -77,6 +77,18 @@ of the deskew read bus at the top level. Both decoders answer in the strobe cycl
 for addresses that are not theirs, so the core decoder's read data can be ORed with that of
 ``core_registers``, which then leaves 0x0126-0x0129 to the readout.
 
+Drop count
+----------
+
+A record carries the drops decided since the copy of the record before it started. The copy writes
+the count into both headers when it starts, and the count stays in the drops waiting for a record
+until the record is committed, when it is subtracted. A copy that starts while the record before it
+is still checked leaves out the count of that record. If that record is then discarded, its count
+is added to the copy in progress, whose first header is written at least two cycles later. A copy
+that is discarded with no copy behind it, or cut by a core reset, leaves its count waiting, so the
+next record sent carries it. An own accept comes at most once a crossing (three cycles), so a drop
+is among those waiting before the next copy can start.
+
 Sending
 -------
 
@@ -131,7 +143,7 @@ Test
 ----
 
 ``make readout-test`` lints the unit with Verilator, compiles the testbench in Icarus, and runs
-nine scripted cases in Verilator and again in Icarus, which also shows that no unknown value
+twelve scripted cases in Verilator and again in Icarus, which also shows that no unknown value
 reaches a datagram or a register read. The testbench (``tests/unit/readout/readout_tb.sv``) drives
 the event stream with the schedule of the event image and the framer, models the timing unit's own
 test with a register offset and a true offset, and plays a transmit arbiter that logs every
@@ -164,6 +176,15 @@ Case            Contents
 ``eth_reset``   Ethernet reset with a datagram on the wire and two waiting, an accept
                 dropped during the reset, the next record carries four and the one loaded
                 while it is in the MAC none, an access in the first cycle after the reset
+``drops``       sender held, own accepts on eleven consecutive own crossings: eight records
+                and three dropped, the first while the eighth is checked; after the drain
+                a record carrying three and one copied in its check carrying none
+``eth_flush``   as ``drops`` with fourteen accepts and an Ethernet reset that flushes the
+                eight waiting records while the eleventh and twelfth are dropped; the next
+                record carries twelve and the one copied in its check none
+``discard``     two drops in an Ethernet reset, a copy discarded at its tag check with the
+                next own accept copied during that check (it carries both), then a drop
+                carried past a copy cut by a core reset
 ``random``      four rounds of six own accepts on random own crossings at a random offset,
                 with accepts of other crossings between them, slot 29, input latency 40
 ``rate``        eight records held and then sent back to back through the board's

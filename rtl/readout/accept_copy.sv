@@ -143,18 +143,29 @@ module accept_copy #(
       copy_discard <= settled && !check_passed;
     end
 
+  // A drop stays in drops_pending until the record that carries it is committed. A copy that
+  // starts while the record before it is checked leaves out the count of that record, and takes
+  // it over if that record is discarded, which is known before its own header is written.
+  logic        in_check;
+  logic [15:0] check_dropped, start_dropped;
+
+  assign in_check = tail || checking || checked || settled || copy_commit;
+  assign start_dropped = drops_pending - (in_check ? check_dropped : 16'd0);
+
   // the tail of one copy overlaps the start of the next, so the check keeps its own copy
   always_ff @(posedge core_clock) begin
     if (copy_start) begin
       ring_slot      <= hit_slot;
       header_crossing <= request_crossing;
       header_accept  <= accept_number;
-      header_dropped <= drops_pending;
       header_slot    <= slot;
     end
+    if (copy_start) header_dropped <= start_dropped;
+    else if (copying && copy_discard) header_dropped <= header_dropped + check_dropped;
     if (copying && word == 7'(RECORD_WORDS - 1)) begin
       check_slot     <= ring_slot;
       check_crossing <= header_crossing;
+      check_dropped  <= header_dropped;
     end
   end
 
@@ -182,9 +193,11 @@ module accept_copy #(
   end
 
   // pointer and carried drop count survive a core reset
-  logic [3:0] write_pointer_next;
+  logic [3:0]  write_pointer_next;
+  logic [16:0] pending_sum;
 
   assign write_pointer_next = write_pointer + 4'd1;
+  assign pending_sum = {1'b0, drops_pending} + 17'(record_dropped) - {1'b0, copy_commit ? check_dropped : 16'd0};
 
   always_ff @(posedge core_clock or posedge core_power_on_reset)
     if (core_power_on_reset) begin
@@ -196,9 +209,7 @@ module accept_copy #(
         write_pointer      <= write_pointer_next;
         write_pointer_gray <= write_pointer_next ^ (write_pointer_next >> 1);
       end
-      if (record_dropped && copy_commit) drops_pending <= 16'd1;
-      else if (copy_commit) drops_pending <= 16'd0;
-      else if (record_dropped && drops_pending != 16'hFFFF) drops_pending <= drops_pending + 16'd1;
+      drops_pending <= pending_sum[16] ? 16'hFFFF : pending_sum[15:0];
     end
 
 endmodule

@@ -518,6 +518,87 @@ def eth_reset_case():
     return case
 
 
+def drops_case():
+    """Own accepts on eleven consecutive own crossings with the sender held: eight records wait
+    and three accepts are dropped, the first of them while the eighth record is still checked.
+    After the drain the next record carries all three, and the one after it, copied while the
+    record before is checked, carries none."""
+    case = Case("drops", start=100, slot=20)
+    setup(case)
+    case.set_hold(1)
+    crossing = case.own(130)
+    fire = 0
+    for index in range(11):
+        fire = case.accept(crossing + 36 * index) // 3
+    case.until(fire + 40)
+    case.read(READOUT_OCCUPANCY, "held_occupancy")
+    case.read(READOUT_DROPPED, "held_dropped")
+    case.set_hold(0)
+    case.drain()
+    crossing = case.own(case.now // 3 + 40 - 400)
+    case.accept(crossing)
+    fire = case.accept(crossing + 36) // 3
+    case.until(fire + 40)
+    case.drain()
+    read_all(case, "end")
+    return case
+
+
+def eth_flush_case():
+    """Own accepts on fourteen consecutive own crossings with the sender held. Eight records
+    wait, the ninth and tenth accepts find the derandomizer full, and an Ethernet reset flushes
+    the eight while the eleventh and twelfth are dropped. The thirteenth and fourteenth are copied
+    after the release: the first record carries the eight flushed and the four dropped, and the
+    second, copied while the first is checked, carries none."""
+    case = Case("eth_flush", start=100, slot=26)
+    setup(case)
+    case.set_hold(1)
+    crossing = case.own(130)
+    decodes = [case.accept(crossing + 36 * index) for index in range(14)]
+    case.until((decodes[9] + 30) // 3)
+    case.eth_reset(215, READOUT_SENT, "after_eth_reset_sent")
+    case.until(decodes[13] // 3 + 40)
+    case.read(READOUT_DROPPED, "held_dropped")
+    case.set_hold(0)
+    case.drain()
+    read_all(case, "end")
+    return case
+
+
+def discard_case():
+    """Drops stay waiting when the copy that took them is lost. Two accepts are dropped while the
+    Ethernet domain is not ready, the next copy is discarded at its tag check, and the own accept
+    copied during that check carries both. One more accept is dropped during a second Ethernet
+    reset, the copy after it is cut by a core reset, and the record after that carries it."""
+    case = Case("discard", start=100, slot=33)
+    setup(case)
+    crossing = case.own(130)
+    first = case.accept(crossing)
+    case.accept(crossing + 36)
+    case.until((first - 60) // 3)
+    case.eth_reset(260, READOUT_SENT, "after_eth_reset_sent")
+
+    # the slot of the first is overwritten during its copy, the second is copied in its check
+    discarded = case.own(case.now // 3 + 100 - 560)
+    decode = discarded + 560
+    case.accept_at(discarded, decode)
+    case.accept_at(case.own(decode + 36 - 400), decode + 36)
+    case.until(decode + 80)
+    case.drain()
+
+    fire = case.accept(case.own(case.now // 3 + 40 - 400))
+    case.until((fire - 60) // 3)
+    case.eth_reset(200, READOUT_SENT, "after_second_reset_sent")
+    fire = case.accept(case.own(case.now // 3 + 40 - 400))
+    case.until((fire + 50) // 3)
+    case.core_reset(20, READOUT_DROPPED, "after_core_reset_dropped")
+    fire = case.accept(case.own(case.now // 3 + 60)) // 3
+    case.until(fire + 40)
+    case.drain()
+    read_all(case, "end")
+    return case
+
+
 def random_case():
     """Rounds of six own accepts on random own crossings at a random offset, with accepts of
     other crossings in between, held and then drained."""
@@ -561,7 +642,7 @@ def rate_case():
 
 
 CASES = (offsets_case, mismatch_case, window_case, burst_case, full_case, core_reset_case, eth_reset_case,
-         random_case, rate_case)
+         drops_case, eth_flush_case, discard_case, random_case, rate_case)
 
 
 def generate(directory):
