@@ -311,23 +311,36 @@ The timing receiver runs on the core clock with its own reset, so the signals be
 core's part of the timing unit cross reset domains on one clock. A reset asserts asynchronously,
 and a flip-flop it clears can change at any point of a cycle.
 
-==================  ==================  ============================  ======================================================
-From                To                  Signals                       Why it is safe
-==================  ==================  ============================  ======================================================
-core_reset          timing_reset        crossing counter valid        sampled by one flip-flop, and a second stage follows
-                                                                      before the accept counters, so a metastable sample
-                                                                      settles in a cycle. The accept of that cycle is then
-                                                                      counted as unmatched or not, never half counted.
-timing_reset        core_reset          crossing phase, sub-crossing  the timing reset asserts only at power-on, when the
-                                        count, decode strobe and      core is reset too, or when PLL_R loses lock. While
-                                        bits                          PLL_R drives the core clock, a lock loss starts the
-                                                                      clock sequence, which holds the core in reset before
-                                                                      it runs again. In holdover the phase is already
-                                                                      dropped, and it masks every other signal of the row.
-                                                                      The release is synchronous.
-core_reset          timing_reset        own accept, copy state of     unchanged by the split. A reset in the cycle of an
-                                        the readout                   own accept can leave the own count metastable.
-==================  ==================  ============================  ======================================================
+==================  ====================  ============================  ======================================================
+From                To                    Signals                       Why it is safe
+==================  ====================  ============================  ======================================================
+core_reset          timing_reset          crossing counter valid        sampled by one flip-flop, and a second stage follows
+                                                                        before the accept counters, so a metastable sample
+                                                                        settles in a cycle. The accept of that cycle is then
+                                                                        counted as unmatched or not, never half counted.
+timing_reset        core_reset            crossing phase, sub-crossing  the timing reset asserts only at power-on, when the
+                                          count, decode strobe and      core is reset too, or when PLL_R loses lock. While
+                                          bits                          PLL_R drives the core clock, a lock loss starts the
+                                                                        clock sequence, which holds the core in reset before
+                                                                        it runs again. In holdover the phase is already
+                                                                        dropped, and it masks every other signal of the row.
+                                                                        The release is synchronous.
+core_reset          timing_reset          own accept, copy state of     unchanged by the split. A reset in the cycle of an
+                                          the readout                   own accept can leave the own count metastable.
+core_reset          core_power_on_reset   readout commit and drop       each registered once (``commit_held``,
+                                                                        ``record_dropped``) before it moves the write
+                                                                        pointer, its Gray copy and the waiting drops, so
+                                                                        they move whole or not at all.
+eth_reset           power_on_reset        readout flush step, record    each registered once (``flush_held``,
+                                          sent, destination write       ``done_held``, ``write_held``) before it moves the
+                                                                        read pointer, the flush count, the carried drops or
+                                                                        the destination. The destination takes fields
+                                                                        registered a cycle before the strobe.
+core_reset          core_power_on_reset   ``READOUT_CONTROL`` write     registered once (``control_write``) with its bit,
+                                                                        which the core reset does not clear.
+core_reset          timing_reset          accept counter clears         registered once (``clear_held``) before they reach
+                                                                        the 32 flip-flops of a counter.
+==================  ====================  ============================  ======================================================
 
 The phase is dropped while ``holdover`` or ``!right_clocks_ready`` is seen in the core, both
 through two flip-flops, so a phase taken on the holdover clock is never used after the switch back.

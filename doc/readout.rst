@@ -65,7 +65,8 @@ Port                        Dir Bits Meaning
                                      count, carried drops, destination registers
 ``eth_ready``               in  1    Ethernet domain ready, Ethernet clock
 ``eth_retained_block``      in  1    retained writes blocked, Ethernet clock
-``eth_access_*``            --  --   decoder access interface of the Ethernet domain
+``eth_access_*``            --  --   decoder access interface of the Ethernet domain, with the
+                                     fields stable from the cycle before the strobe
 ``send`` to ``sent``        --  --   UDP transmit source with ``read_done`` (Ethernet and register bus,
                                      Transmit path)
 =========================== === ==== ===============================================================
@@ -118,7 +119,8 @@ read pointer                   Eth. to core  4-bit Gray code, two-stage synchron
 flush count                    Eth. to core  4-bit Gray code, two-stage synchronizer
 ``eth_ready``                  Eth. to core  level, two-stage synchronizer
 record words                   core to Eth.  dual-clock block RAM; a word is read only after the
-                               pointer that covers it has crossed, at least 3 Ethernet cycles after its write
+                                             pointer that covers it has crossed, at least 3 Ethernet
+                                             cycles after its write
 ============================== ============= ========================================================
 
 Every Gray-coded value steps by one per source cycle, and eight records are far from the 16 values
@@ -131,6 +133,17 @@ A core reset clears the ring tags, the copy and ``READOUT_DROPPED``. The write p
 count waiting for the next record are cleared only by the power-on reset, so records already
 committed are sent. An Ethernet reset stops the sender and clears ``READOUT_SENT``. At its release
 the sender flushes the records committed before it, as the specification describes.
+
+Registers that outlive a domain reset take every event from that domain through one flip-flop in
+their own reset before it moves them, because the reset asserts asynchronously and each flip-flop
+would otherwise see the event fall at its own time. The commit and each drop reach the write
+pointer, its Gray copy and the waiting drops a cycle late, and the slot written and the occupancy
+count the registered commit in that cycle. A flush step and the ``sent`` of a part 1 reach the read
+pointer, the flush count and the carried drops a cycle late, while the flushed header is still in
+the sender's fetch register. A write of the destination is applied a cycle after its strobe with
+the fields registered a cycle before the strobe, because an Ethernet reset clears the register
+bus's fields together with the strobe. A write of ``READOUT_CONTROL`` and a clear of an accept
+counter are registered once in the same way, and take effect a cycle after the strobe.
 
 The accept counters are reset by ``timing_reset`` only, while the copy events that feed
 ``ACCEPT_LOST_COUNT`` come from flip-flops in the core reset. Each copy event is registered once in
@@ -156,8 +169,9 @@ specification's rules, and decodes and compares the datagrams. Where a case land
 of a limit, generation stops rather than guess.
 
 ``make readout-proof``, run by ``make readout-test``, proves by k-induction with SymbiYosys that an
-accept counter outside a clear moves up by at most its increment and never wraps
-(``tests/unit/readout/accept_counters.sby``). The proof fails on counters that wrap at 0xFFFFFFFF.
+accept counter moves up by at most its increment and never wraps, except that it goes to 0 two
+cycles after a clear (``tests/unit/readout/accept_counters.sby``). The proof fails on any of the
+counters wrapping at 0xFFFFFFFF and on a clear that is not registered.
 
 =============== ======================================================================
 Case            Contents

@@ -34,7 +34,7 @@ module accept_copy #(
   output logic         copy_busy,
   output logic         copy_commit,
   output logic         copy_discard,
-  // outcomes of the decision, a cycle after it
+  // outcomes of the decision, a cycle after it, and a drop a cycle later in the power-on reset
   output logic         lookup_lost,
   output logic         record_dropped
 );
@@ -72,18 +72,31 @@ module accept_copy #(
       if (lookup_match[index]) hit_slot = 4'(index);
   end
 
+  // The commit and every drop are registered once in the power-on reset of the pointer and the
+  // waiting drops before they move them, so that a core reset asserted at any point of a cycle
+  // moves them whole or not at all. The slot written and the occupancy count a registered commit
+  // before the pointer has moved.
+  logic       commit_held, dropped_decided, in_check;
+  logic [3:0] write_slot;
+
+  always_ff @(posedge core_clock or posedge core_power_on_reset)
+    if (core_power_on_reset) begin
+      commit_held    <= 1'b0;
+      record_dropped <= 1'b0;
+    end else begin
+      commit_held    <= copy_commit;
+      record_dropped <= dropped_decided;
+    end
+
+  assign write_slot = write_pointer + 4'(commit_held);
+
   // The next copy can start while the last one is still being checked, so a record not yet
-  // committed already counts against the space. Its first write comes after that commit. The
-  // occupancy is registered, so the commit of the cycle before counts as pending too.
-  logic committed;
+  // committed already counts against the space. Its first write comes after that commit.
+  assign in_check = tail || checking || checked || settled || copy_commit || commit_held;
 
-  always_ff @(posedge core_clock or posedge core_reset)
-    if (core_reset) committed <= 1'b0;
-    else committed <= copy_commit;
+  always_ff @(posedge core_clock) occupancy <= write_slot - read_pointer;
 
-  always_ff @(posedge core_clock) occupancy <= write_pointer - read_pointer;
-
-  assign occupancy_next = occupancy + 4'(tail || checking || checked || settled || copy_commit || committed);
+  assign occupancy_next = occupancy + 4'(in_check);
   assign full = occupancy_next >= 4'd8;
 
   logic lost_now, dropped_now;
@@ -94,11 +107,11 @@ module accept_copy #(
 
   always_ff @(posedge core_clock or posedge core_reset)
     if (core_reset) begin
-      lookup_lost    <= 1'b0;
-      record_dropped <= 1'b0;
+      lookup_lost     <= 1'b0;
+      dropped_decided <= 1'b0;
     end else begin
-      lookup_lost    <= lost_now;
-      record_dropped <= dropped_now;
+      lookup_lost     <= lost_now;
+      dropped_decided <= dropped_now;
     end
 
   // Copy: word w is addressed in the ring, arrives four cycles later and is written the cycle
@@ -146,10 +159,8 @@ module accept_copy #(
   // A drop stays in drops_pending until the record that carries it is committed. A copy that
   // starts while the record before it is checked leaves out the count of that record, and takes
   // it over if that record is discarded, which is known before its own header is written.
-  logic        in_check;
   logic [15:0] check_dropped, start_dropped;
 
-  assign in_check = tail || checking || checked || settled || copy_commit;
   assign start_dropped = drops_pending - (in_check ? check_dropped : 16'd0);
 
   // the tail of one copy overlaps the start of the next, so the check keeps its own copy
@@ -186,7 +197,7 @@ module accept_copy #(
     word_delayed[1] <= word_delayed[0];
     word_delayed[2] <= word_delayed[1];
     word_delayed[3] <= word_delayed[2];
-    record_address <= {write_pointer[2:0], word_delayed[3]};
+    record_address <= {write_slot[2:0], word_delayed[3]};
     if (word_delayed[3] == 7'd0) record_data <= header(1'b0);
     else if (word_delayed[3] == 7'(PART_WORD)) record_data <= header(1'b1);
     else record_data <= ring_data;
@@ -197,7 +208,7 @@ module accept_copy #(
   logic [16:0] pending_sum;
 
   assign write_pointer_next = write_pointer + 4'd1;
-  assign pending_sum = {1'b0, drops_pending} + 17'(record_dropped) - {1'b0, copy_commit ? check_dropped : 16'd0};
+  assign pending_sum = {1'b0, drops_pending} + 17'(record_dropped) - {1'b0, commit_held ? check_dropped : 16'd0};
 
   always_ff @(posedge core_clock or posedge core_power_on_reset)
     if (core_power_on_reset) begin
@@ -205,7 +216,7 @@ module accept_copy #(
       write_pointer_gray <= 4'd0;
       drops_pending      <= 16'd0;
     end else begin
-      if (copy_commit) begin
+      if (commit_held) begin
         write_pointer      <= write_pointer_next;
         write_pointer_gray <= write_pointer_next ^ (write_pointer_next >> 1);
       end

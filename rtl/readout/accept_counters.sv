@@ -52,6 +52,14 @@ module accept_counters (
     if (timing_reset) lost_increment <= 2'd0;
     else lost_increment <= 2'(lookup_lost_held) + 2'(copy_discard_held) + (copy_cut ? in_flight : 2'd0);
 
+  // A clear comes from a core register write, which the core reset can cut at any point of a
+  // cycle, so it is registered once here before it reaches the 32 flip-flops of a counter.
+  logic [3:0] clear_held;
+
+  always_ff @(posedge core_clock or posedge timing_reset)
+    if (timing_reset) clear_held <= 4'd0;
+    else clear_held <= clear;
+
   // every counter stops at 0xFFFFFFFF, and a clear in the cycle of an increment wins
   logic [32:0] lost_sum;
   assign lost_sum = {1'b0, lost_count} + 33'(lost_increment);
@@ -63,14 +71,14 @@ module accept_counters (
       lost_count      <= '0;
       unmatched_count <= '0;
     end else begin
-      if (clear[0]) accept_count <= '0;
+      if (clear_held[0]) accept_count <= '0;
       else if (l1a_seen && !(&accept_count)) accept_count <= accept_count + 32'd1;
-      if (clear[1]) own_count <= '0;
+      if (clear_held[1]) own_count <= '0;
       else if (l1a_own && !(&own_count)) own_count <= own_count + 32'd1;
-      if (clear[2]) lost_count <= '0;
+      if (clear_held[2]) lost_count <= '0;
       else if (lost_sum[32]) lost_count <= '1;
       else lost_count <= lost_sum[31:0];
-      if (clear[3]) unmatched_count <= '0;
+      if (clear_held[3]) unmatched_count <= '0;
       else if (l1a_unmatched && !(&unmatched_count)) unmatched_count <= unmatched_count + 32'd1;
     end
 

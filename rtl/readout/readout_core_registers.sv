@@ -41,11 +41,22 @@ module readout_core_registers (
     assign accept_clear[index] = write && access_address == ACCEPT_COUNT + 16'(index);
   end
 
-  // retained: only the power-on reset clears it, and a blocked write is ignored
+  // Retained: only the power-on reset clears it, and a blocked write is ignored. The write is
+  // registered once in the power-on reset, because the core reset can cut the strobe at any
+  // point of a cycle. The written bit comes from the request fields, which the core reset does
+  // not clear.
+  logic control_write, control_value;
+
   always_ff @(posedge core_clock or posedge core_power_on_reset)
-    if (core_power_on_reset) readout_enable <= 1'b0;
-    else if (write && access_address == READOUT_CONTROL && !retained_write_block)
-      readout_enable <= access_write_data[0];
+    if (core_power_on_reset) begin
+      control_write  <= 1'b0;
+      control_value  <= 1'b0;
+      readout_enable <= 1'b0;
+    end else begin
+      control_write <= write && access_address == READOUT_CONTROL && !retained_write_block;
+      control_value <= access_write_data[0];
+      if (control_write) readout_enable <= control_value;
+    end
 
   always_ff @(posedge core_clock or posedge core_reset)
     if (core_reset) dropped <= '0;

@@ -29,19 +29,38 @@ module readout_eth_registers (
   assign write = access_strobe && access_write;
   assign retained_write = write && !retained_write_block;
 
+  // The destination survives an Ethernet reset, which clears the strobe and the bus's access
+  // fields together. The write is therefore registered once in the power-on reset, with the
+  // fields as they were a cycle before the strobe, and applied a cycle later, so that a reset
+  // asserted at any point of a cycle writes a whole word or nothing.
+  logic [31:0] data_early, data_held;
+  logic [3:0]  target_early, target_held;
+  logic        write_held;
+
+  always_ff @(posedge eth_clock) begin
+    data_early   <= access_write_data;
+    target_early <= {access_address == READOUT_DESTINATION_MAC_LOW,
+                     access_address == READOUT_DESTINATION_MAC_HIGH,
+                     access_address == READOUT_DESTINATION_PORT,
+                     access_address == READOUT_DESTINATION_IP};
+    data_held    <= data_early;
+    target_held  <= target_early;
+  end
+
+  always_ff @(posedge eth_clock or posedge eth_power_on_reset)
+    if (eth_power_on_reset) write_held <= 1'b0;
+    else write_held <= retained_write;
+
   always_ff @(posedge eth_clock or posedge eth_power_on_reset)
     if (eth_power_on_reset) begin
       destination_ip   <= '0;
       destination_port <= PORT_DEFAULT;
       destination_mac  <= '0;
-    end else if (retained_write) begin
-      case (access_address)
-        READOUT_DESTINATION_IP:       destination_ip <= access_write_data;
-        READOUT_DESTINATION_PORT:     destination_port <= access_write_data[15:0];
-        READOUT_DESTINATION_MAC_HIGH: destination_mac[47:32] <= access_write_data[15:0];
-        READOUT_DESTINATION_MAC_LOW:  destination_mac[31:0] <= access_write_data;
-        default: ;
-      endcase
+    end else if (write_held) begin
+      if (target_held[0]) destination_ip <= data_held;
+      if (target_held[1]) destination_port <= data_held[15:0];
+      if (target_held[2]) destination_mac[47:32] <= data_held[15:0];
+      if (target_held[3]) destination_mac[31:0] <= data_held;
     end
 
   always_ff @(posedge eth_clock or posedge eth_reset)

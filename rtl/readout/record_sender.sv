@@ -89,7 +89,6 @@ module record_sender (
   // the parts leave in order, so every second sent pulse ends a record
   assign record_done = sent && sent_part;
   assign record_sent = record_done;
-  assign advance = flush_step || record_done;
 
   // The next part is offered on the edge after the arbiter has read the last byte of the one
   // before, while that frame is still in the MAC. The arbiter spends 55 cycles on the checksum
@@ -215,6 +214,24 @@ module record_sender (
     if (fetch_done && !preload_first) next_word <= fetched;
   end
 
+  // A flush step and a record sent are registered once in the power-on reset before they move
+  // the pointers and the carried drops, so that an Ethernet reset asserted at any point of a
+  // cycle moves them whole or not at all. The flushed header is still in fetched a cycle after
+  // the step, because its address changes only with the step and the memory read takes four
+  // registers, so a reset cannot reach it in time either.
+  logic flush_held, done_held;
+
+  always_ff @(posedge eth_clock or posedge eth_power_on_reset)
+    if (eth_power_on_reset) begin
+      flush_held <= 1'b0;
+      done_held  <= 1'b0;
+    end else begin
+      flush_held <= flush_step;
+      done_held  <= record_done;
+    end
+
+  assign advance = flush_held || done_held;
+
   logic [3:0] read_pointer_next, flush_count_next;
   assign read_pointer_next = read_pointer + 4'd1;
   assign flush_count_next = flush_count + 4'd1;
@@ -231,11 +248,11 @@ module record_sender (
         read_pointer      <= read_pointer_next;
         read_pointer_gray <= read_pointer_next ^ (read_pointer_next >> 1);
       end
-      if (flush_step) begin
+      if (flush_held) begin
         flush_count      <= flush_count_next;
         flush_count_gray <= flush_count_next ^ (flush_count_next >> 1);
         carried          <= carried_sum[16] ? 16'hFFFF : carried_sum[15:0];
-      end else if (record_done) begin
+      end else if (done_held) begin
         carried <= 16'd0;
       end
     end

@@ -345,9 +345,20 @@ module readout_tb;
     end
   end
 
-  // register accesses from the script; at_once starts in the current cycle, just after an edge
+  // Register accesses from the script. The fields are set a cycle ahead of the strobe, as both
+  // buses hold them. at_once starts a read in the current cycle, just after an edge.
   task automatic access(input bit eth, input bit at_once, input logic write, input int address,
                         input longint data, input string label);
+    if (at_once && write) $fdisplay(log_file, "error a write at once is not supported");
+    if (eth) begin
+      eth_access_write = write;
+      eth_access_address = 16'(address);
+      eth_access_write_data = 32'(data);
+    end else begin
+      core_access_write = write;
+      core_access_address = 16'(address);
+      core_access_write_data = 32'(data);
+    end
     if (!at_once) begin
       if (eth) @(posedge eth_clock);
       else @(posedge core_clock);
@@ -355,15 +366,9 @@ module readout_tb;
     end
     if (eth) begin
       eth_access_strobe = 1'b1;
-      eth_access_write = write;
-      eth_access_address = 16'(address);
-      eth_access_write_data = 32'(data);
       @(negedge eth_clock);
     end else begin
       core_access_strobe = 1'b1;
-      core_access_write = write;
-      core_access_address = 16'(address);
-      core_access_write_data = 32'(data);
       @(negedge core_clock);
     end
     if (!write && eth) $fdisplay(log_file, "reg eth %04x %08x %s", 16'(address), eth_access_read_data, label);
