@@ -173,6 +173,17 @@ accept counter moves up by at most its increment and never wraps, except that it
 cycles after a clear (``tests/unit/readout/accept_counters.sby``). The proof fails on any of the
 counters wrapping at 0xFFFFFFFF and on a clear that is not registered.
 
+It also runs a bounded model check of ``accept_copy`` with records of 8 words, over 32 cycles from
+the power-on reset, with every input free except that an own accept comes at most once a crossing
+(``tests/unit/readout/drop_count.sby``). The 32 cycles take two copies through their commit, one
+started in the check of the other, with drops, discards and core resets at any cycle. Every record
+committed must carry, in both headers, exactly the drops decided before its copy started that no
+earlier record carries, and the drops decided must equal those carried plus those waiting. The
+check fails on the copy that cleared the waiting count at the commit, on one that cleared it at
+the start, and on one that does not hand a discarded record's count to the copy in progress. It
+is bounded, so only what can happen within 32 cycles of the power-on reset is covered: no third
+copy, no full pointer wrap and no saturated count.
+
 =============== ======================================================================
 Case            Contents
 =============== ======================================================================

@@ -61,11 +61,16 @@ readout-test: ## readout_top testbench in Verilator and Icarus: offsets, bursts,
 	$(MAKE) --no-print-directory readout-proof
 
 .PHONY: readout-proof
-readout-proof: ## k-induction proof that no accept counter wraps or moves by more than its increment
-	$(foreach file,rtl/readout/accept_counters.sv $(READOUT_TEST)/accept_counters_check.sv $(READOUT_TEST)/accept_counters.sby,$(call require,$(file),readout-proof))
+readout-proof: ## k-induction proof that no accept counter wraps, and a bounded check that every drop is carried once
+	$(foreach file,rtl/readout/accept_counters.sv $(READOUT_TEST)/accept_counters_check.sv $(READOUT_TEST)/accept_counters.sby \
+	  rtl/readout/accept_copy.sv rtl/readout/gray_to_binary.sv $(READOUT_TEST)/drop_count_check.sv $(READOUT_TEST)/drop_count.sby,\
+	  $(call require,$(file),readout-proof))
 	@command -v sby > /dev/null || { echo "readout-proof: sby not found"; exit 1; }
 	@mkdir -p $(READOUT_BUILD)
-	rm -rf $(READOUT_BUILD)/accept_proof
+	rm -rf $(READOUT_BUILD)/accept_proof $(READOUT_BUILD)/drop_proof
 	sby -f -d $(READOUT_BUILD)/accept_proof $(READOUT_TEST)/accept_counters.sby > $(READOUT_BUILD)/accept_proof.log 2>&1 \
 	  || { tail -n 20 $(READOUT_BUILD)/accept_proof.log; exit 1; }
 	grep -q 'DONE (PASS' $(READOUT_BUILD)/accept_proof.log || { echo "readout-proof: no PASS verdict"; exit 1; }
+	sby -f -d $(READOUT_BUILD)/drop_proof $(READOUT_TEST)/drop_count.sby > $(READOUT_BUILD)/drop_proof.log 2>&1 \
+	  || { tail -n 20 $(READOUT_BUILD)/drop_proof.log; exit 1; }
+	grep -q 'DONE (PASS' $(READOUT_BUILD)/drop_proof.log || { echo "readout-proof: no PASS verdict for the drop count"; exit 1; }

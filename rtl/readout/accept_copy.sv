@@ -1,5 +1,8 @@
 module accept_copy #(
-  parameter int JETS = 12
+  parameter int JETS = 12,
+  // words of a record and the word of the part 1 header; a proof shortens the record
+  parameter int RECORD_WORDS = 106,
+  parameter int PART_WORD = 57
 ) (
   input  logic         core_clock,
   input  logic         core_reset,
@@ -39,8 +42,6 @@ module accept_copy #(
   output logic         record_dropped
 );
 
-  localparam int RECORD_WORDS = 106;
-  localparam int PART_WORD = 57;
   localparam logic [15:0] PART0_FOLLOWING = 16'd896;
   localparam logic [15:0] PART1_FOLLOWING = 16'd768;
 
