@@ -330,7 +330,9 @@ core_reset          timing_reset          own accept, copy state of     unchange
 core_reset          core_power_on_reset   readout commit and drop       each registered once (``commit_held``,
                                                                         ``record_dropped``) before it moves the write
                                                                         pointer, its Gray copy and the waiting drops, so
-                                                                        they move whole or not at all.
+                                                                        they move whole or not at all. The accept counters
+                                                                        take the same ``commit_held``, which the power-on
+                                                                        reset clears only together with ``timing_reset``.
 eth_reset           power_on_reset        readout flush step, record    each registered once (``flush_held``,
                                           sent, destination write       ``done_held``, ``write_held``) before it moves the
                                                                         read pointer, the flush count, the carried drops or

@@ -35,8 +35,9 @@ module accept_copy #(
 
   output logic         copy_start,
   output logic         copy_busy,
-  output logic         copy_commit,
   output logic         copy_discard,
+  // copy_commit registered in the power-on reset, the one view of a commit for every user
+  output logic         commit_held,
   // outcomes of the decision, a cycle after it, and a drop a cycle later in the power-on reset
   output logic         lookup_lost,
   output logic         record_dropped
@@ -59,7 +60,7 @@ module accept_copy #(
     if (l1a_own) request_crossing <= l1a_crossing;
 
   // decision: lost on a miss or an overlap, dropped when the derandomizer cannot take it
-  logic       copying, tail, checking, checked, settled, check_passed, hit, full;
+  logic       copying, tail, checking, checked, settled, check_passed, copy_commit, hit, full;
   logic [3:0] hit_slot;
   logic [3:0] occupancy_next;
   logic [3:0] write_pointer;
@@ -77,7 +78,7 @@ module accept_copy #(
   // waiting drops before they move them, so that a core reset asserted at any point of a cycle
   // moves them whole or not at all. The slot written and the occupancy count a registered commit
   // before the pointer has moved.
-  logic       commit_held, dropped_decided, in_check;
+  logic       dropped_decided, in_check;
   logic [3:0] write_slot;
 
   always_ff @(posedge core_clock or posedge core_power_on_reset)

@@ -8,7 +8,8 @@ module accept_counters (
   input  logic        lookup_lost,
   input  logic        copy_start,
   input  logic        copy_busy,
-  input  logic        copy_commit,
+  // a commit as the derandomizer pointer takes it, already registered in the power-on reset
+  input  logic        commit_held,
   input  logic        copy_discard,
 
   // ACCEPT_COUNT, ACCEPT_OWN_COUNT, ACCEPT_LOST_COUNT, ACCEPT_UNMATCHED_COUNT
@@ -23,27 +24,28 @@ module accept_counters (
   // They are sampled here in the counters' own reset domain, so that a reset in the cycle of an
   // event changes a counter by 0 or 1 and never leaves it partly updated. The L1A pulses come
   // from the timing receiver, which the core reset does not reach, and count at once, because a
-  // record carries the own count of its accept.
-  logic lookup_lost_held, copy_start_held, copy_busy_held, copy_commit_held, copy_discard_held;
+  // record carries the own count of its accept. The commit is taken from the register that moves
+  // the pointer, so that a record counted as lost is never sent and a record sent is never lost.
+  logic lookup_lost_held, copy_start_held, copy_busy_held, copy_discard_held;
 
   always_ff @(posedge core_clock or posedge timing_reset)
     if (timing_reset)
-      {lookup_lost_held, copy_start_held, copy_busy_held, copy_commit_held, copy_discard_held} <= '0;
+      {lookup_lost_held, copy_start_held, copy_busy_held, copy_discard_held} <= '0;
     else
-      {lookup_lost_held, copy_start_held, copy_busy_held, copy_commit_held, copy_discard_held} <=
-        {lookup_lost, copy_start, copy_busy, copy_commit, copy_discard};
+      {lookup_lost_held, copy_start_held, copy_busy_held, copy_discard_held} <=
+        {lookup_lost, copy_start, copy_busy, copy_discard};
 
   // A copy cut by a core reset never reports its end: the copier falls idle with copies
   // still in flight. Two can be in flight while one is checked and the next has started.
   logic [1:0] in_flight;
   logic       copy_cut;
 
-  assign copy_cut = in_flight != 2'd0 && !copy_busy_held && !copy_commit_held && !copy_discard_held;
+  assign copy_cut = in_flight != 2'd0 && !copy_busy_held && !commit_held && !copy_discard_held;
 
   always_ff @(posedge core_clock or posedge timing_reset)
     if (timing_reset) in_flight <= 2'd0;
     else if (copy_cut) in_flight <= 2'd0;
-    else in_flight <= in_flight + 2'(copy_start_held) - 2'(copy_commit_held || copy_discard_held);
+    else in_flight <= in_flight + 2'(copy_start_held) - 2'(commit_held || copy_discard_held);
 
   // lost accepts are summed a cycle before they are counted
   logic [1:0] lost_increment;

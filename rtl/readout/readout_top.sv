@@ -122,7 +122,7 @@ module readout_top #(
   logic [9:0]   record_write_address;
   logic [127:0] record_write_data;
   logic [3:0]   write_gray, occupancy;
-  logic         copy_start, copy_busy, copy_commit, copy_discard, lookup_lost, record_dropped;
+  logic         copy_start, copy_busy, copy_discard, commit_held, lookup_lost, record_dropped;
 
   accept_copy #(.JETS(JETS)) copy (
     .core_clock,
@@ -151,8 +151,8 @@ module readout_top #(
     .occupancy,
     .copy_start,
     .copy_busy,
-    .copy_commit,
     .copy_discard,
+    .commit_held,
     .lookup_lost,
     .record_dropped
   );
@@ -166,7 +166,7 @@ module readout_top #(
     .lookup_lost,
     .copy_start,
     .copy_busy,
-    .copy_commit,
+    .commit_held,
     .copy_discard,
     .clear(accept_clear),
     .accept_count,

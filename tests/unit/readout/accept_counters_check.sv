@@ -2,7 +2,7 @@ module accept_counters_check (
   input logic core_clock,
   input logic timing_reset,
   input logic l1a_seen, l1a_unmatched, l1a_own, lookup_lost,
-  input logic copy_start, copy_busy, copy_commit, copy_discard,
+  input logic copy_start, copy_busy, commit_held, copy_discard,
   input logic [3:0] clear
 );
   logic [31:0] accept_count, own_count, lost_count, unmatched_count;

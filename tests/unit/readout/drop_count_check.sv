@@ -31,7 +31,8 @@ module drop_count_check (
   logic [11:0]  lookup_crossing, check_crossing;
   logic [3:0]   check_slot, ring_slot, write_pointer_gray, occupancy;
   logic [6:0]   ring_word;
-  logic         record_write, copy_start, copy_busy, copy_commit, copy_discard, lookup_lost, record_dropped;
+  logic         record_write, copy_start, copy_busy, copy_discard, commit_held, lookup_lost;
+  logic         record_dropped;
   logic [9:0]   record_address;
   logic [127:0] record_data;
 
@@ -63,13 +64,13 @@ module drop_count_check (
   always_ff @(posedge core_clock)
     if (core_reset) marks <= 2'd0;
     else begin
-      if (copy_commit || copy_discard) mark[0] <= mark[1];
-      if (copy_start) mark[marks - 2'(copy_commit || copy_discard)] <= decided;
-      marks <= marks + 2'(copy_start) - 2'(copy_commit || copy_discard);
+      if (commit_held || copy_discard) mark[0] <= mark[1];
+      if (copy_start) mark[marks - 2'(commit_held || copy_discard)] <= decided;
+      marks <= marks + 2'(copy_start) - 2'(commit_held || copy_discard);
     end
 
   always_ff @(posedge core_clock)
-    if (copy_commit) committing <= mark[0];
+    if (commit_held) committing <= mark[0];
 
   // A committed record moves the Gray pointer. It must carry exactly the drops decided before its
   // copy started that no earlier record carries, and the waiting count must hold every other drop.
