@@ -143,16 +143,17 @@ pointer, the flush count and the carried drops a cycle late, while the flushed h
 the sender's fetch register. A write of the destination is applied a cycle after its strobe with
 the fields registered a cycle before the strobe, because an Ethernet reset clears the register
 bus's fields together with the strobe. A write of ``READOUT_CONTROL`` and a clear of an accept
-counter are registered once in the same way, and take effect a cycle after the strobe.
+counter are registered once with the strobe and take effect a cycle after it. The bit written to
+``READOUT_CONTROL`` comes from the request fields, which the core reset does not clear.
 
 The accept counters are reset by ``timing_reset`` only, while the copy events that feed
 ``ACCEPT_LOST_COUNT`` come from flip-flops in the core reset. Each copy event is registered once in
 the counters' reset domain before it reaches an adder, so a core reset asserted in the cycle of an
 event changes a counter by 0 or 1 and never leaves it partly updated. The commit is taken from the
-register that moves the write pointer, so a record is either sent or counted as lost, never both
-and never neither. The L1A pulses come from the
-timing receiver and count in the cycle after the decode, because a record carries the own count of
-its accept. Every accept counter stops at 0xFFFFFFFF.
+register that moves the write pointer, so a record is either committed or counted as lost, never
+both and never neither. The L1A pulses come from the timing receiver and count in the cycle after
+the decode, because a record carries the own count of its accept. Every accept counter stops at
+0xFFFFFFFF.
 
 Test
 ----
