@@ -65,7 +65,8 @@ Port                        Dir Bits Meaning
                                      count, carried drops, destination registers
 ``eth_ready``               in  1    Ethernet domain ready, Ethernet clock
 ``eth_retained_block``      in  1    retained writes blocked, Ethernet clock
-``eth_access_*``            --  --   decoder access interface of the Ethernet domain
+``eth_access_*``            --  --   decoder access interface of the Ethernet domain, with the
+                                     fields stable from the cycle before the strobe
 ``send`` to ``sent``        --  --   UDP transmit source with ``read_done`` (Ethernet and register bus,
                                      Transmit path)
 =========================== === ==== ===============================================================
@@ -76,6 +77,18 @@ The core signals are those of ``core_top`` (``row_valid``, ``row_eta``, ``row_to
 of the deskew read bus at the top level. Both decoders answer in the strobe cycle and give zero
 for addresses that are not theirs, so the core decoder's read data can be ORed with that of
 ``core_registers``, which then leaves 0x0126-0x0129 to the readout.
+
+Drop count
+----------
+
+A record carries the drops decided since the copy of the record before it started. The copy writes
+the count into both headers when it starts, and the count stays in the drops waiting for a record
+until the record is committed, when it is subtracted. A copy that starts while the record before it
+is still checked leaves out the count of that record. If that record is then discarded, its count
+is added to the copy in progress, whose first header is written at least two cycles later. A copy
+that is discarded with no copy behind it, or cut by a core reset, leaves its count waiting, so the
+next record sent carries it. An own accept comes at most once a crossing (three cycles), so a drop
+is among those waiting before the next copy can start.
 
 Sending
 -------
@@ -121,18 +134,32 @@ count waiting for the next record are cleared only by the power-on reset, so rec
 committed are sent. An Ethernet reset stops the sender and clears ``READOUT_SENT``. At its release
 the sender flushes the records committed before it, as the specification describes.
 
+Registers that outlive a domain reset take every event from that domain through one flip-flop in
+their own reset before it moves them, because the reset asserts asynchronously and each flip-flop
+would otherwise see the event fall at its own time. The commit and each drop reach the write
+pointer, its Gray copy and the waiting drops a cycle late, and the slot written and the occupancy
+count the registered commit in that cycle. A flush step and the ``sent`` of a part 1 reach the read
+pointer, the flush count and the carried drops a cycle late, while the flushed header is still in
+the sender's fetch register. A write of the destination is applied a cycle after its strobe with
+the fields registered a cycle before the strobe, because an Ethernet reset clears the register
+bus's fields together with the strobe. A write of ``READOUT_CONTROL`` and a clear of an accept
+counter are registered once with the strobe and take effect a cycle after it. The bit written to
+``READOUT_CONTROL`` comes from the request fields, which the core reset does not clear.
+
 The accept counters are reset by ``timing_reset`` only, while the copy events that feed
 ``ACCEPT_LOST_COUNT`` come from flip-flops in the core reset. Each copy event is registered once in
 the counters' reset domain before it reaches an adder, so a core reset asserted in the cycle of an
-event changes a counter by 0 or 1 and never leaves it partly updated. The L1A pulses come from the
-timing receiver and count in the cycle after the decode, because a record carries the own count of
-its accept. Every accept counter stops at 0xFFFFFFFF.
+event changes a counter by 0 or 1 and never leaves it partly updated. The commit is taken from the
+register that moves the write pointer, so a record is either committed or counted as lost, never
+both and never neither. The L1A pulses come from the timing receiver and count in the cycle after
+the decode, because a record carries the own count of its accept. Every accept counter stops at
+0xFFFFFFFF.
 
 Test
 ----
 
 ``make readout-test`` lints the unit with Verilator, compiles the testbench in Icarus, and runs
-nine scripted cases in Verilator and again in Icarus, which also shows that no unknown value
+twelve scripted cases in Verilator and again in Icarus, which also shows that no unknown value
 reaches a datagram or a register read. The testbench (``tests/unit/readout/readout_tb.sv``) drives
 the event stream with the schedule of the event image and the framer, models the timing unit's own
 test with a register offset and a true offset, and plays a transmit arbiter that logs every
@@ -145,8 +172,20 @@ specification's rules, and decodes and compares the datagrams. Where a case land
 of a limit, generation stops rather than guess.
 
 ``make readout-proof``, run by ``make readout-test``, proves by k-induction with SymbiYosys that an
-accept counter outside a clear moves up by at most its increment and never wraps
-(``tests/unit/readout/accept_counters.sby``). The proof fails on counters that wrap at 0xFFFFFFFF.
+accept counter moves up by at most its increment and never wraps, except that it goes to 0 two
+cycles after a clear (``tests/unit/readout/accept_counters.sby``). The proof fails on any of the
+counters wrapping at 0xFFFFFFFF and on a clear that is not registered.
+
+It also runs a bounded model check of ``accept_copy`` with records of 8 words, over 32 cycles from
+the power-on reset, with every input free except that an own accept comes at most once a crossing
+(``tests/unit/readout/drop_count.sby``). The 32 cycles take two copies through their commit, one
+started in the check of the other, with drops, discards and core resets at any cycle. Every record
+committed must carry, in both headers, exactly the drops decided before its copy started that no
+earlier record carries, and the drops decided must equal those carried plus those waiting. The
+check fails on the copy that cleared the waiting count at the commit, on one that cleared it at
+the start, and on one that does not hand a discarded record's count to the copy in progress. It
+is bounded, so only what can happen within 32 cycles of the power-on reset is covered: no third
+copy, no full pointer wrap and no saturated count.
 
 =============== ======================================================================
 Case            Contents
@@ -165,6 +204,15 @@ Case            Contents
 ``eth_reset``   Ethernet reset with a datagram on the wire and two waiting, an accept
                 dropped during the reset, the next record carries four and the one loaded
                 while it is in the MAC none, an access in the first cycle after the reset
+``drops``       sender held, own accepts on eleven consecutive own crossings: eight records
+                and three dropped, the first while the eighth is checked; after the drain
+                a record carrying three and one copied in its check carrying none
+``eth_flush``   as ``drops`` with fourteen accepts and an Ethernet reset that flushes the
+                eight waiting records while the eleventh and twelfth are dropped; the next
+                record carries twelve and the one copied in its check none
+``discard``     two drops in an Ethernet reset, a copy discarded at its tag check with the
+                next own accept copied during that check (it carries both), then a drop
+                carried past a copy cut by a core reset
 ``random``      four rounds of six own accepts on random own crossings at a random offset,
                 with accepts of other crossings between them, slot 29, input latency 40
 ``rate``        eight records held and then sent back to back through the board's

@@ -1,5 +1,8 @@
 module accept_copy #(
-  parameter int JETS = 12
+  parameter int JETS = 12,
+  // words of a record and the word of the part 1 header; a proof shortens the record
+  parameter int RECORD_WORDS = 106,
+  parameter int PART_WORD = 57
 ) (
   input  logic         core_clock,
   input  logic         core_reset,
@@ -32,15 +35,14 @@ module accept_copy #(
 
   output logic         copy_start,
   output logic         copy_busy,
-  output logic         copy_commit,
   output logic         copy_discard,
-  // outcomes of the decision, a cycle after it
+  // copy_commit registered in the power-on reset, the one view of a commit for every user
+  output logic         commit_held,
+  // outcomes of the decision, a cycle after it, and a drop a cycle later in the power-on reset
   output logic         lookup_lost,
   output logic         record_dropped
 );
 
-  localparam int RECORD_WORDS = 106;
-  localparam int PART_WORD = 57;
   localparam logic [15:0] PART0_FOLLOWING = 16'd896;
   localparam logic [15:0] PART1_FOLLOWING = 16'd768;
 
@@ -58,7 +60,7 @@ module accept_copy #(
     if (l1a_own) request_crossing <= l1a_crossing;
 
   // decision: lost on a miss or an overlap, dropped when the derandomizer cannot take it
-  logic       copying, tail, checking, checked, settled, check_passed, hit, full;
+  logic       copying, tail, checking, checked, settled, check_passed, copy_commit, hit, full;
   logic [3:0] hit_slot;
   logic [3:0] occupancy_next;
   logic [3:0] write_pointer;
@@ -72,18 +74,31 @@ module accept_copy #(
       if (lookup_match[index]) hit_slot = 4'(index);
   end
 
+  // The commit and every drop are registered once in the power-on reset of the pointer and the
+  // waiting drops before they move them, so that a core reset asserted at any point of a cycle
+  // moves them whole or not at all. The slot written and the occupancy count a registered commit
+  // before the pointer has moved.
+  logic       dropped_decided, in_check;
+  logic [3:0] write_slot;
+
+  always_ff @(posedge core_clock or posedge core_power_on_reset)
+    if (core_power_on_reset) begin
+      commit_held    <= 1'b0;
+      record_dropped <= 1'b0;
+    end else begin
+      commit_held    <= copy_commit;
+      record_dropped <= dropped_decided;
+    end
+
+  assign write_slot = write_pointer + 4'(commit_held);
+
   // The next copy can start while the last one is still being checked, so a record not yet
-  // committed already counts against the space. Its first write comes after that commit. The
-  // occupancy is registered, so the commit of the cycle before counts as pending too.
-  logic committed;
+  // committed already counts against the space. Its first write comes after that commit.
+  assign in_check = tail || checking || checked || settled || copy_commit || commit_held;
 
-  always_ff @(posedge core_clock or posedge core_reset)
-    if (core_reset) committed <= 1'b0;
-    else committed <= copy_commit;
+  always_ff @(posedge core_clock) occupancy <= write_slot - read_pointer;
 
-  always_ff @(posedge core_clock) occupancy <= write_pointer - read_pointer;
-
-  assign occupancy_next = occupancy + 4'(tail || checking || checked || settled || copy_commit || committed);
+  assign occupancy_next = occupancy + 4'(in_check);
   assign full = occupancy_next >= 4'd8;
 
   logic lost_now, dropped_now;
@@ -94,11 +109,11 @@ module accept_copy #(
 
   always_ff @(posedge core_clock or posedge core_reset)
     if (core_reset) begin
-      lookup_lost    <= 1'b0;
-      record_dropped <= 1'b0;
+      lookup_lost     <= 1'b0;
+      dropped_decided <= 1'b0;
     end else begin
-      lookup_lost    <= lost_now;
-      record_dropped <= dropped_now;
+      lookup_lost     <= lost_now;
+      dropped_decided <= dropped_now;
     end
 
   // Copy: word w is addressed in the ring, arrives four cycles later and is written the cycle
@@ -143,18 +158,27 @@ module accept_copy #(
       copy_discard <= settled && !check_passed;
     end
 
+  // A drop stays in drops_pending until the record that carries it is committed. A copy that
+  // starts while the record before it is checked leaves out the count of that record, and takes
+  // it over if that record is discarded, which is known before its own header is written.
+  logic [15:0] check_dropped, start_dropped;
+
+  assign start_dropped = drops_pending - (in_check ? check_dropped : 16'd0);
+
   // the tail of one copy overlaps the start of the next, so the check keeps its own copy
   always_ff @(posedge core_clock) begin
     if (copy_start) begin
       ring_slot      <= hit_slot;
       header_crossing <= request_crossing;
       header_accept  <= accept_number;
-      header_dropped <= drops_pending;
       header_slot    <= slot;
     end
+    if (copy_start) header_dropped <= start_dropped;
+    else if (copying && copy_discard) header_dropped <= header_dropped + check_dropped;
     if (copying && word == 7'(RECORD_WORDS - 1)) begin
       check_slot     <= ring_slot;
       check_crossing <= header_crossing;
+      check_dropped  <= header_dropped;
     end
   end
 
@@ -175,16 +199,18 @@ module accept_copy #(
     word_delayed[1] <= word_delayed[0];
     word_delayed[2] <= word_delayed[1];
     word_delayed[3] <= word_delayed[2];
-    record_address <= {write_pointer[2:0], word_delayed[3]};
+    record_address <= {write_slot[2:0], word_delayed[3]};
     if (word_delayed[3] == 7'd0) record_data <= header(1'b0);
     else if (word_delayed[3] == 7'(PART_WORD)) record_data <= header(1'b1);
     else record_data <= ring_data;
   end
 
   // pointer and carried drop count survive a core reset
-  logic [3:0] write_pointer_next;
+  logic [3:0]  write_pointer_next;
+  logic [16:0] pending_sum;
 
   assign write_pointer_next = write_pointer + 4'd1;
+  assign pending_sum = {1'b0, drops_pending} + 17'(record_dropped) - {1'b0, commit_held ? check_dropped : 16'd0};
 
   always_ff @(posedge core_clock or posedge core_power_on_reset)
     if (core_power_on_reset) begin
@@ -192,13 +218,11 @@ module accept_copy #(
       write_pointer_gray <= 4'd0;
       drops_pending      <= 16'd0;
     end else begin
-      if (copy_commit) begin
+      if (commit_held) begin
         write_pointer      <= write_pointer_next;
         write_pointer_gray <= write_pointer_next ^ (write_pointer_next >> 1);
       end
-      if (record_dropped && copy_commit) drops_pending <= 16'd1;
-      else if (copy_commit) drops_pending <= 16'd0;
-      else if (record_dropped && drops_pending != 16'hFFFF) drops_pending <= drops_pending + 16'd1;
+      drops_pending <= pending_sum[16] ? 16'hFFFF : pending_sum[15:0];
     end
 
 endmodule
