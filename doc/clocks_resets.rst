@@ -325,7 +325,52 @@ power-on reset is left out, because no register holds anything from before it. R
 memories that no reset of the table under `Resets`_ clears are not examined. Every crossing must
 match a row, and every pattern of a row must match a crossing.
 
-====================  ===================  ==========================================  ===========================================
+====================  ===================  ==========================================  ==================================================
+From                  To                   Registers                                   Why it is safe
+====================  ===================  ==========================================  ==================================================
+timing_reset          core_reset           timing.bcr_seen, timing.event_cycle,        The timing reset asserts only at power-on, when the
+                                           timing.event_cycle_next, timing.slot,       core is reset too, or when PLL_R loses lock. While
+                                           timing.orbit_error_count,                   PLL_R drives the core clock, a lock loss starts the
+                                           timing_unit.sv:*                            clock sequence, which holds the core in reset
+                                                                                       before it runs again. In holdover the phase is
+                                                                                       already dropped, and it masks every other signal
+                                                                                       of the row.
+core_reset            timing_reset         event_counter.sv:*                          The clears come from register writes, and the core
+                                                                                       target executes nothing once the retained-write
+                                                                                       block is up, which is before every core reset.
+core_reset            core_power_on_reset  settings.sv:*,                              Bank ages, the copy and the bank switch change only
+                                           core_register_block.settings_block.*,       while the retained-write block is down, which it
+                                           handshake_target.sv:*                       is before every core reset. The thresholds are
+                                                                                       loaded again in every cycle until the timing unit
+                                                                                       is valid after the reset. The core target and the
+                                                                                       registers that it writes stop at the block.
+lane_left_reset       core_reset           links[*].receiver.datapath.fifo.*,          A lane reset clears the link's alignment, so its
+                                           deskew_fifo.sv:*                            rows are invalid for the event under way, and the
+                                                                                       start of every event loads these registers again.
+lane_right_reset      core_reset           links[*].receiver.datapath.fifo.*,          As for the left lane reset.
+                                           deskew_fifo.sv:*
+lane_left_reset       power_on_reset       handshake_target.sv:*                       The result is loaded an edge after the execution,
+                                                                                       enabled by a single sample of the strobe, from the
+                                                                                       last of two read stages without reset. A reset
+                                                                                       that half clears the first stage has dropped the
+                                                                                       strobe a cycle before that value reaches the last.
+lane_right_reset      power_on_reset       handshake_target.sv:*                       As for the left lane reset.
+phy_receive_reset     power_on_reset       handshake_target.sv:*                       As for the left lane reset.
+eth_reset             power_on_reset       bus.requester[*].handshake.*,               The Ethernet reset is asserted by a flip-flop on
+                                           handshake_requester.sv:*,                   the Ethernet clock, so it reaches these
+                                           register_bus.sv:*, register_protocol.sv:*,  Ethernet-domain registers a fixed delay after an
+                                           reset_control.sv:*, clock_control.sv:*,     edge. The path is not timed by nextpnr.
+                                           jet_board_top.sv:*, phy_reset_n,
+                                           g_readout.readout.eth_registers.*
+divider_right_reset   output_reset         output_lane.sv:*, outputs.lane_side.*       The right divider reset asserts only in the clock
+                                                                                       sequence after HOLD, where the core hold, and
+                                                                                       with it the output reset, is already asserted.
+====================  ===================  ==========================================  ==================================================
+
+A register or memory without a reset has no value that the check can hold against a reset. The RGMII receive FIFO pointers and write stage, the derandomizer and event
+ring of the readout and the playback memory are meant to keep their contents across a reset, and
+they are not covered by the check.
+
 The phase is dropped while ``holdover`` or ``!right_clocks_ready`` is seen in the core, both
 through two flip-flops, so a phase taken on the holdover clock is never used after the switch back.
 
