@@ -389,7 +389,9 @@ module frame_checker
         missing++;
         if (missing <= DETAIL_LIMIT) $display("output %0d: event %0d: no frame at t_ref + %0d line bits", LINK, e, LATENCY_FIRST);
       end
-    report_done = 1'b1;
+    // the count reaches the testbench through a continuous assignment, which is left a
+    // picosecond to settle; read in the same time step it could still miss these frames
+    #1 report_done = 1'b1;
   end
 
 endmodule
