@@ -30,7 +30,9 @@ MDIO PHY model              answers clause 22 frames at PHY address 1 from 32 re
                             drives read data 100 ns after the rising MDC edge
 register monitor            logs the reset of each domain and every register bus access
 edge loggers (2)            the time of every edge of both output links, for a clock stop
-scenario driver             forces one reset request or the PLL_R reset in mid-traffic
+                            and a schedule move
+scenario driver             forces one reset request, the PLL_R reset or INPUT_DELAY in
+                            mid-traffic
 =========================== ===============================================================
 
 Every time in the testbench is an integer number of picoseconds. A line bit is 24,950/15 ps,
@@ -89,7 +91,9 @@ Latency
 -------
 
 Each output checker samples its line in the middle of every bit of the bunch grid and numbers the
-bits from the first bunch clock edge. A frame starts at the first bit of its K28.5. For a frame
+bits from the first bunch clock edge. A frame starts at the first bit of its K28.5, and every
+K28.5 starts a frame, on the symbol grid of the frame being decoded or off it, as a receiver
+realigns on it. Idles therefore never make up a frame. For a frame
 starting at bit n, the event is e = round((n − bit(t_ref(0)) − 900) / 540), and the measured
 latency is n − bit(t_ref(e)). It must be exactly 900 line bits, so the last bit of the frame ends
 exactly 1,440 line bits (96 crossings) after t_ref(e). A frame one bit early or late fails with
@@ -177,6 +181,41 @@ The start phases are the plusargs ``pll_right_start`` and ``divider_right_start`
 models. The testbench reports the phase of the right lane clock in line bits modulo 4 whenever
 it changes. In the four relock runs the lane clock locks at phase 3, 2, 1 and 0 and relocks at
 phase 0, 1, 2 and 3, so each phase is tried both at the first lock and at a relock.
+
+Schedule moves
+--------------
+
+Six runs of ``long_random`` (``make sim-moves``, part of ``sim-ci``) send a BCR that moves the
+board's schedule onto that of the links, so that event 1 is the first event whose k = 0 follows
+it. Before that BCR the board has no schedule (the first BCR after power-on), one 7 crossings off
+the links' (a BCR with an orbit error), or one without the links' ``INPUT_DELAY`` (the regular BCR
+one orbit after the first applies it, and ``INPUT_DELAY`` is forced at the output of the settings
+half an orbit before). The links are sent ``INPUT_DELAY`` / 3 crossings after the slot's own
+crossings. The slot and ``INPUT_DELAY`` set the event cycle k that the BCR loads.
+
+================== ============================= ====== ============= =====
+Run                BCR                           Slot   INPUT_DELAY   k
+================== ============================= ====== ============= =====
+``move_first_k99`` first after power-on          5      0             99
+``move_first_k63`` first after power-on          17     0             63
+``move_orbit_k99`` with an orbit error           5      0             99
+``move_orbit_k6``  with an orbit error           0      0             6
+``move_delay_k87`` applies ``INPUT_DELAY``       5      12            87
+``move_delay_k54`` applies ``INPUT_DELAY``       5      45            54
+================== ============================= ====== ============= =====
+
+The output checkers compare events 1 to 5. ``sim/tb/check_move.py`` then decodes both output
+lines from their edges and requires the following:
+
+* The frame in progress is completed. It is the last frame on the grid of the frames before the
+  BCR that starts no later than 100 line bits after the start of the crossing that carried the
+  BCR. No two K28.5 follow each other on its symbol grid before its 54 symbols are sent, and idles
+  begin within 40 line bits of its end.
+* After it, every frame starts at the t_ref + 900 line bits of an event. The frames of events
+  before event 1 are error frames numbered with the core's crossing counter at their k = 174, and
+  the first frame after them is that of event 1.
+* The frame of an event before event 1 is there when it starts 700 line bits or more after the
+  start of the crossing that carried the BCR.
 
 Ethernet and register bus cases
 -------------------------------
@@ -342,7 +381,7 @@ Coverage
 --------
 
 ``make sim-coverage`` builds the testbench with Verilator line coverage and makes every board run
-that CI makes: the 14 cases and 8 scenarios of ``sim-ci``, the 15 cases of ``sim-eth`` and the 6 of
+that CI makes: the 14 cases, 8 scenarios and 6 schedule moves of ``sim-ci``, the 15 cases of ``sim-eth`` and the 6 of
 ``sim-board``. They run four at a time (``SIM_COVERAGE_JOBS``) with a time-out of 1,800 s each,
 and every run writes its own coverage file. ``sim/tb/coverage_report.py`` merges the files with
 ``verilator_coverage`` and reports the share of lines covered in ``rtl/`` by file and by folder.
@@ -428,9 +467,11 @@ Running
 Target             Action
 ================== ==========================================================================
 ``sim``            one case, ``make sim CASE=name``, with extra plusargs in ``SIM_ARGS``
-``sim-ci``         the checker self-test, the CI cases and the scenarios, each with its wall
-                   time, then the verdicts of all runs; it fails on the first failed run
+``sim-ci``         the checker self-test, the CI cases, the scenarios and the schedule moves,
+                   each with its wall time, then the verdicts of all runs; it fails on the first
+                   failed run
 ``sim-scenarios``  the reset and relock scenarios alone
+``sim-moves``      the schedule moves alone, each followed by ``sim/tb/check_move.py``
 ``sim-selftest``   the stand-in runs of the table above
 ``sim-eth``        the Ethernet and register bus cases, two at a time (``SIM_ETH_JOBS``), after
                    ``sim-eth-selftest``
@@ -450,7 +491,11 @@ Plusarg              Meaning
 ``event_limit``      check only the first N events of the case
 ``preamble_frames``  frames sent ahead of the case's stream (0, and 80 from make)
 ``geographic_slot``  slot driven on the geographic address instead of the case's slot
-``scenario``         ``core_reset``, ``lane_left_reset``, ``lane_right_reset`` or ``relock``
+``scenario``         ``core_reset``, ``lane_left_reset``, ``lane_right_reset``, ``relock`` or
+                     ``schedule_move``
+``move``             kind of BCR of a schedule move: ``first``, ``orbit`` or ``input_delay``
+``move_event``       first event whose k = 0 follows the BCR of a schedule move (1)
+``input_delay``      ``INPUT_DELAY`` that the BCR applies, a multiple of 3 (0)
 ``reset_event``      event in whose input the scenario acts
 ``reset_length``     length of the forced reset in ns (500)
 ``recovery_frames``  frames allowed for realignment after a lane reset or relock (8)

@@ -29,6 +29,21 @@ sim_scenario_relock_2 := $(sim_relock_args) +pll_right_start=0 +divider_right_st
 sim_scenario_relock_3 := $(sim_relock_args) +pll_right_start=1 +divider_right_start=1
 sim_scenario_slot_17 := +geographic_slot=17 +event_limit=20
 
+# crossing resets that move the schedule onto the links' own: the first one, one with an orbit error
+# and one that applies INPUT_DELAY, each landing at a k of 66 or more and at one below 66 (the name
+# gives it); sim/tb/check_move.py checks the line around each from its edges
+SIM_MOVES := move_first_k99 move_first_k63 move_orbit_k99 move_orbit_k6 move_delay_k87 move_delay_k54
+SIM_MOVE_RUN := sim/tb/run_move_case.sh
+SIM_MOVE_ARGS := +scenario=schedule_move +move_event=1 +event_limit=6
+sim_move_first_k99 := +preamble_frames=$(SIM_PREAMBLE_FRAMES) +move=first +geographic_slot=5
+sim_move_first_k63 := +preamble_frames=$(SIM_PREAMBLE_FRAMES) +move=first +geographic_slot=17
+sim_move_orbit_k99 := +preamble_frames=$(SIM_PREAMBLE_FRAMES) +move=orbit +geographic_slot=5
+sim_move_orbit_k6 := +preamble_frames=$(SIM_PREAMBLE_FRAMES) +move=orbit +geographic_slot=0
+# the regular crossing reset that applies INPUT_DELAY comes an orbit after the first, so these runs
+# need 24 more preamble frames
+sim_move_delay_k87 := +preamble_frames=104 +move=input_delay +input_delay=12 +geographic_slot=5
+sim_move_delay_k54 := +preamble_frames=104 +move=input_delay +input_delay=45 +geographic_slot=5
+
 # the testbench starts its crossing reset once the reset tree of the board has released, and
 # preamble frames give the receivers time to scan their delay taps before the case starts
 SIM_TOP_DEFINES := -DTB_READY='!dut.core_reset && !dut.lane_left_reset && !dut.lane_right_reset' \
@@ -56,7 +71,7 @@ sim-verdicts = cat $(foreach run,$(2),$(1)/$(run)/verdict) 2>/dev/null; \
     grep -q ': pass,' $(1)/$$run/verdict 2>/dev/null || { echo "first failure: $$run"; exit 1; }; \
   done
 
-.PHONY: sim sim-ci sim-scenarios sim-selftest sim-long sim-icarus sim-coverage
+.PHONY: sim sim-ci sim-scenarios sim-moves sim-selftest sim-long sim-icarus sim-coverage
 
 $(SIM_EXE): $(SIM_TOP_SOURCES) $(SIM_MAIN)
 	$(call require,rtl/top/jet_board_top.sv,sim)
@@ -82,16 +97,22 @@ sim: $(SIM_EXE) ## run one vector case on the board: make sim CASE=name [SIM_ARG
 	$(SIM_RUN) $(SIM_EXE) $(CASE) $(SIM_BUILD)/runs/$(CASE) +preamble_frames=$(SIM_PREAMBLE_FRAMES) $(SIM_ARGS)
 
 # every run goes ahead so that the report lists them all, and the target then fails on the first
-sim-ci: $(SIM_EXE) sim-selftest ## run the CI vector cases and the reset and relock scenarios
+sim-ci: $(SIM_EXE) sim-selftest ## run the CI vector cases, the reset and relock scenarios and the schedule moves
 	-@$(foreach run,$(SIM_CI_CASES),$(SIM_RUN) $(SIM_EXE) $(run) $(SIM_BUILD)/runs/$(run) \
 	  +preamble_frames=$(SIM_PREAMBLE_FRAMES);)
 	-@$(MAKE) --no-print-directory sim-scenarios
-	@echo "sim-ci:"; $(call sim-verdicts,$(SIM_BUILD)/runs,$(SIM_CI_CASES) $(SIM_SCENARIOS))
+	-@$(MAKE) --no-print-directory sim-moves
+	@echo "sim-ci:"; $(call sim-verdicts,$(SIM_BUILD)/runs,$(SIM_CI_CASES) $(SIM_SCENARIOS) $(SIM_MOVES))
 
 sim-scenarios: $(SIM_EXE) ## reset each domain alone in mid-traffic and relock PLL_R at each output phase
 	-@$(foreach run,$(SIM_SCENARIOS),$(SIM_RUN) $(SIM_EXE) $(SIM_SCENARIO_CASE) $(SIM_BUILD)/runs/$(run) \
 	  $(SIM_SCENARIO_ARGS) $(sim_scenario_$(run));)
 	@$(call sim-verdicts,$(SIM_BUILD)/runs,$(SIM_SCENARIOS))
+
+sim-moves: $(SIM_EXE) ## crossing resets that move the schedule: the frame in progress completed, no frame lost
+	-@$(foreach run,$(SIM_MOVES),$(SIM_MOVE_RUN) $(SIM_EXE) $(SIM_SCENARIO_CASE) $(SIM_BUILD)/runs/$(run) \
+	  $(sim_move_$(run)) $(SIM_MOVE_ARGS);)
+	@$(call sim-verdicts,$(SIM_BUILD)/runs,$(SIM_MOVES))
 
 sim-selftest: $(SIM_STANDIN_EXE) ## on a stand-in board, show that good frames pass and bad ones fail
 	@mkdir -p $(SIM_BUILD)/selftest
@@ -129,7 +150,7 @@ sim-icarus: ## short four-state run in Icarus: no unknown control output once th
 SIM_COVERAGE_RUNS := $(SIM_BUILD)/coverage/runs
 SIM_COVERAGE_JOBS ?= 4
 SIM_COVERAGE_TIMEOUT ?= 1800
-SIM_COVERAGE_NAMES = $(SIM_BOARD_CASES) $(SIM_ETH_CASES) $(SIM_SCENARIOS) $(SIM_CI_CASES)
+SIM_COVERAGE_NAMES = $(SIM_BOARD_CASES) $(SIM_ETH_CASES) $(SIM_SCENARIOS) $(SIM_MOVES) $(SIM_CI_CASES)
 sim_coverage_file = +verilator+coverage+file+$(abspath $(SIM_COVERAGE_RUNS))/$(1)/coverage.dat
 sim_coverage_command = $(SIM_RUN) $(SIM_COVERAGE_EXE) $(1) $(SIM_COVERAGE_RUNS)/$(1) \
   +preamble_frames=$(SIM_PREAMBLE_FRAMES) $(call sim_coverage_file,$(1))
@@ -143,6 +164,8 @@ sim-coverage: $(SIM_COVERAGE_EXE) ## RTL line coverage merged over every board r
 	    $(SIM_ETH_VECTORS) $(SIM_ETH_ARGS) $(call sim_coverage_file,$(run))";) \
 	  $(foreach run,$(SIM_SCENARIOS),echo "$(SIM_RUN) $(SIM_COVERAGE_EXE) $(SIM_SCENARIO_CASE) \
 	    $(SIM_COVERAGE_RUNS)/$(run) $(SIM_SCENARIO_ARGS) $(sim_scenario_$(run)) $(call sim_coverage_file,$(run))";) \
+	  $(foreach run,$(SIM_MOVES),echo "$(SIM_MOVE_RUN) $(SIM_COVERAGE_EXE) $(SIM_SCENARIO_CASE) \
+	    $(SIM_COVERAGE_RUNS)/$(run) $(sim_move_$(run)) $(SIM_MOVE_ARGS) $(call sim_coverage_file,$(run))";) \
 	  $(foreach run,$(SIM_CI_CASES),echo "$(call sim_coverage_command,$(run))";) } > $(SIM_BUILD)/coverage/commands
 	@start=$$(date +%s); \
 	SIM_TIMEOUT=$(SIM_COVERAGE_TIMEOUT) xargs -P $(SIM_COVERAGE_JOBS) -d '\n' -I{} sh -c '{} > /dev/null 2>&1' \

@@ -341,29 +341,28 @@ module frame_checker
       if (line !== 1'b0 && line !== 1'b1 && armed) unknown_bits++;
       window = {line === 1'b1, window[9:1]};
 
-      if (!locked) begin
-        if (window == COMMA_NEGATIVE || window == COMMA_POSITIVE) begin
-          locked = 1'b1;
-          frame_start = n - 9;
-          rd = window == COMMA_POSITIVE;
-          decode_symbol(window, 0);
-          symbol = 1;
-          bit_in_symbol = 0;
-        end
-      end else begin
+      // Every comma starts a frame, on the grid or off it, as a receiver realigns on it. Idles
+      // therefore never make up a frame, and a grid taken from the undefined frame of a
+      // schedule move does not hide the first frame on the new grid.
+      if (window == COMMA_NEGATIVE || window == COMMA_POSITIVE) begin
+        locked = 1'b1;
+        frame_start = n - 9;
+        rd = window == COMMA_POSITIVE;
+        decode_symbol(window, 0);
+        symbol = 1;
+        bit_in_symbol = 0;
+      end else if (locked) begin
         bit_in_symbol++;
         if (bit_in_symbol == 10) begin
           bit_in_symbol = 0;
           code = window;
           if (symbol == 0) begin
             frame_start = n - 9;
-            if (code != COMMA_NEGATIVE && code != COMMA_POSITIVE) begin
-              locked = 1'b0;
-              if (armed && !free(frame_start) && event_of(frame_start) >= 0
-                  && event_of(frame_start) < event_count)
-                report($sformatf("no comma at t_ref(0) + %0d line bits, alignment lost",
-                                 frame_start - event0_bit));
-            end
+            locked = 1'b0;
+            if (armed && !free(frame_start) && event_of(frame_start) >= 0
+                && event_of(frame_start) < event_count)
+              report($sformatf("no comma at t_ref(0) + %0d line bits, alignment lost",
+                               frame_start - event0_bit));
           end
           if (locked) begin
             decode_symbol(code, symbol);

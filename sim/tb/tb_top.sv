@@ -16,6 +16,9 @@
 `ifndef PLL_RIGHT_RESET
 `define PLL_RIGHT_RESET dut.pll_right_reset
 `endif
+`ifndef INPUT_DELAY_SETTING
+`define INPUT_DELAY_SETTING dut.input_delay
+`endif
 
 // domain resets as the Ethernet cases see them, in the bit order of RESET_CONTROL
 `ifndef DOMAIN_RESETS
@@ -66,6 +69,11 @@ module tb_top;
   longint clock_stop_at, clock_restore_at;
   string  accepts_file, edge_log, timeline_file;
 
+  // schedule moves: the kind of crossing reset that moves the schedule onto the links' own, the
+  // first event that starts after it, and the INPUT_DELAY it applies
+  string  move_kind;
+  int     move_event, move_delay;
+
   initial begin
     int handle, items;
     if (!$value$plusargs("bits=%s", bits_file)) $fatal(1, "+bits missing");
@@ -94,6 +102,15 @@ module tb_top;
     if (!$value$plusargs("check_from_event=%d", check_from_event)) check_from_event = 0;
     if (!$value$plusargs("edge_log=%s", edge_log)) edge_log = "";
     if (!$value$plusargs("timeline=%s", timeline_file)) timeline_file = "";
+    if (!$value$plusargs("move=%s", move_kind)) move_kind = "";
+    if (!$value$plusargs("move_event=%d", move_event)) move_event = 1;
+    if (!$value$plusargs("input_delay=%d", move_delay)) move_delay = 0;
+    if (scenario == "schedule_move" && move_kind != "first" && move_kind != "orbit" && move_kind != "input_delay")
+      $fatal(1, "schedule_move needs +move=first, orbit or input_delay");
+    if (move_delay < 0 || move_delay > 105 || move_delay % 3 != 0 || (move_delay != 0 && move_kind != "input_delay"))
+      $fatal(1, "input delay %0d: whole crossings below 108, and only for +move=input_delay", move_delay);
+    if (scenario == "schedule_move" && (move_event < 1 || move_event >= event_count))
+      $fatal(1, "move event %0d out of range", move_event);
     if ($value$plusargs("accepts=%s", accepts_file)) begin
       longint at;
       if (!$value$plusargs("accept_count=%d", accept_count)) $fatal(1, "+accept_count missing");
@@ -578,10 +595,11 @@ module tb_top;
       recovery_crossing = (reset_end_time - ORIGIN) / BUNCH_PERIOD + 1 + 36 * longint'(recovery_frames);
       exclude_first = first_event_after(reset_crossing - 37 + 1);
       exclude_last = first_event_after(recovery_crossing) - 1;
-    end else if (scenario != "none" && scenario != "requested_core_reset") begin
+    end else if (scenario != "none" && scenario != "requested_core_reset" && scenario != "schedule_move") begin
       $fatal(1, "unknown scenario %s", scenario);
     end
-    if (scenario != "none" && scenario != "requested_core_reset" && exclude_first >= event_count)
+    if (scenario != "none" && scenario != "requested_core_reset" && scenario != "schedule_move"
+        && exclude_first >= event_count)
       $fatal(1, "scenario %s at event %0d comes after the last event", scenario, reset_event);
   endtask
 
@@ -609,7 +627,7 @@ module tb_top;
   endtask
 
   initial begin
-    if (scenario != "none" && scenario != "requested_core_reset") begin
+    if (scenario != "none" && scenario != "requested_core_reset" && scenario != "schedule_move") begin
       wait (plan_ready);
       wait_until(reset_start_time);
       if (scenario == "core_reset") force `CORE_RESET_REQUEST = 1'b1;
@@ -697,6 +715,55 @@ module tb_top;
     end
   endtask
 
+  // A crossing reset in the last crossing numbered 0 on the links' schedule that comes at least
+  // three crossings before event move_event moves the board onto that schedule. Before it, the
+  // board runs on a schedule of its own: none at all for the first crossing reset, one 7 crossings
+  // off for an orbit error, and one without the links' INPUT_DELAY, which is set half an orbit
+  // before the regular crossing reset that applies it. Frames before event move_event are left to
+  // check_move.py, which reads the line edges.
+  longint move_crossing = -1;
+
+  task automatic plan_move();
+    longint earliest;
+    int handle;
+    earliest = bcr_crossing;
+    move_crossing = event_crossing(move_event) - 3;
+    while ((move_crossing - bcr_crossing) % 36 != 0) move_crossing--;
+    if (move_kind == "first") bcr_crossing = move_crossing;
+    if (move_kind == "orbit") begin
+      bcr_crossing = earliest + 7;
+      rebase_crossing = move_crossing;
+    end
+    if (move_kind == "input_delay") bcr_crossing = move_crossing - ORBIT_CROSSINGS;
+    if (bcr_crossing < earliest || (move_kind != "first" && move_crossing < bcr_crossing + 36 * 4))
+      $fatal(1, "the crossing reset of the move at %0t comes too early: more preamble frames are needed",
+             crossing_time(move_crossing));
+    free_first_bit = 0;
+    free_last_bit = event0_bit + longint'(move_event) * FRAME_BITS + 900 - FRAME_BITS / 2;
+    if (timeline_file != "") begin
+      handle = $fopen(timeline_file, "w");
+      if (handle == 0) $fatal(1, "cannot write %s", timeline_file);
+      $fwrite(handle, "origin_ps %0d\nevent0_crossing %0d\nmove_crossing %0d\nmove_event %0d\nevents %0d\n",
+              ORIGIN, event0_crossing, move_crossing, move_event, event_count);
+      $fclose(handle);
+    end
+    $display("schedule move (%s): crossing reset at %0t, the first one at %0t, events from %0d compared", move_kind,
+             crossing_time(move_crossing), crossing_time(bcr_crossing), move_event);
+  endtask
+
+`ifndef STANDIN
+  // INPUT_DELAY is forced where the settings hand it to the timing unit and playback, half an orbit
+  // before the crossing reset that applies it
+  initial begin
+    if (scenario == "schedule_move" && move_kind == "input_delay") begin
+      wait (plan_ready);
+      wait_until(crossing_time(move_crossing - ORBIT_CROSSINGS / 2));
+      force `INPUT_DELAY_SETTING = 7'(move_delay);
+      $display("INPUT_DELAY %0d from %0t", move_delay, $time);
+    end
+  end
+`endif
+
   // run
   int     total_passed, total_failed;
 
@@ -707,7 +774,7 @@ module tb_top;
     // streams start now, on crossings whose number will be the slot modulo 36
     origin_seen = ORIGIN;
     numbering_base = (now() - ORIGIN) / BUNCH_PERIOD + 2;
-    frame0_crossing = numbering_base + (slot == 0 ? 36 : slot) + 36 * longint'(preamble_frames);
+    frame0_crossing = numbering_base + (slot == 0 ? 36 : slot) + move_delay / 3 + 36 * longint'(preamble_frames);
     event0_crossing = frame0_crossing + 36 * longint'(warmup);
     event0_bit = event0_crossing * 15;
     event0_time = crossing_time(event0_crossing);
@@ -728,7 +795,8 @@ module tb_top;
       while (bcr_crossing < earliest) bcr_crossing += ORBIT_CROSSINGS;
     end
     while ((bcr_crossing - numbering_base) % 36 != 0) bcr_crossing++;
-    if (!xcheck_mode && bcr_crossing + 3 > event0_crossing)
+    if (scenario == "schedule_move") plan_move();
+    if (!xcheck_mode && scenario != "schedule_move" && bcr_crossing + 3 > event0_crossing)
       $fatal(1, "board ready at %0t, too late for event 0 at %0t: more preamble frames are needed", ready_time,
              crossing_time(event0_crossing));
     plan_scenario();
