@@ -462,9 +462,10 @@ same margins. The ODDRX2F is taken to start a word one line bit after the lane e
 which is the behaviour of the simulation model. A different delay in silicon shifts every frame by
 the difference, the same after every reset.
 
-*Checks on every frame.* The core side counts every core cycle whose strobe is not at an even k
-with the symbol ((k − 68) mod 108) / 2 (``schedule_error_count``). The lane side reloads its frame
-position in every window with k < 4 and counts a change as a schedule jump, and it checks the
+*Checks on every frame.* The core side counts every core cycle whose strobe is not at an even k with
+the symbol ((k − 68) mod 108) / 2 (``schedule_error_count``), except in the cycle of a schedule jump
+and the one after it, whose strobes were decided on the old schedule. The lane side reloads its
+frame position in every window with k < 4 and counts a change as a schedule jump, and it checks the
 vernier in every window (``phase_error_count``).
 
 *Idles.* Between frames the gearbox sends K28.5 in the column of the line's running disparity. It
@@ -494,11 +495,15 @@ aligned. A right lane reset does not touch the output path. A relock restarts th
 serializers, and after the phase is measured the first frame start is sent. The frame position is
 loaded in the window with k < 4, about 68 core cycles before the frame start at k = 72, so the
 filler comes about 30 idles before that frame, and the receiver model of the testbench realigns 291
-to 311 bits before it. A schedule jump is seen at the next window with k < 4. The frame being sent
-is completed, K28.5 follows on the old symbol grid, the filler moves the idles onto the new grid,
-and the first frame start of the new schedule that follows an idle of symbol 53 as above is taken.
-The frames sent from the jump to the end of the completed frame carry whatever the framer has
-written to the buffer entries by then, so their content is not defined and they can hold code and
+to 311 bits before it. A schedule jump stops the feed in the core cycle of the jump, and the lane
+side completes the frame being sent, so K28.5 follows on the old symbol grid. The jump is seen at
+the next window with k < 4, the filler moves the idles onto the new grid, and the first frame
+start of the new schedule that follows an idle of symbol 53 as above is taken once the core side
+has seen a whole frame of strobes on the new schedule again. The framer takes the symbol number of
+each strobe from the event cycle, so its strobes follow the new schedule from the cycle after the
+jump, and a feed that stops for any other reason also lets the frame being sent complete. The
+frames sent from the jump to the end of the completed frame carry whatever the framer has written
+to the buffer entries by then, so their content is not defined and they can hold code and
 disparity errors and commas off the symbol grid.
 
 Verification

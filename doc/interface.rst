@@ -115,6 +115,10 @@ by the state of the board.
        crossing counter was not valid, and for the events whose cycle k = 0 came before a BCR that
        moved the schedule
      - error frames (flags 3)
+   * - after a BCR that moves the schedule, from the end of the frame in progress, which is
+       completed with undefined content, to the first frame start of the new schedule that is
+       taken (see the specification, schedule jumps)
+     - idle symbols, one filler and the idle in the slot of symbol 53, as after a core reset
    * - holdover
      - error frames at the holdover rate, whatever BCRs arrive
    * - between a bunch clock loss and the first error frame, and between the switch back and the

@@ -523,6 +523,13 @@ line's column otherwise. The frames are error frames up to and including the fra
 event whose cycle k = 0 came before the BCR. The same idles, re-phasing and steering are sent
 during and after a core reset.
 
+Every event whose k = 0 follows the BCR sends its frame at t_ref + 900 line bits. The output path
+starts a frame only after a whole frame of strobes on the new schedule (108 core cycles), so a
+frame start of the new schedule is always taken when it comes 140 core cycles (700 line bits) or
+more after the start of the crossing that carried the BCR, and an earlier one can be missed. The
+frame of the first event after the BCR starts 180 cycles after its k = 0, so only error frames
+of events whose k = 0 came before the BCR can be missed.
+
 Event schedule and latency
 --------------------------
 

@@ -103,8 +103,10 @@ module output_framer
 
   // Schedule decodes, registered a cycle ahead so that the enables of the wide registers start
   // from flip-flops. They follow the event cycle of the cycle before, which steps by one
-  // except at the crossing reset that first sets it, and that frame is an error frame anyway.
-  // keep stops synthesis from sharing them with the other units' decodes.
+  // except at a crossing reset that moves the schedule. The symbols prepared between a move
+  // and the next latch are never sent, because the output path needs a whole frame of strobes
+  // on the new schedule first. keep stops synthesis from sharing them with the other units'
+  // decodes.
   logic latch, even_cycle, crc_header_now, crc_loading, crc_folding, pick_restart;
 
   (* keep *) always_ff @(posedge core_clock) begin
@@ -116,10 +118,22 @@ module output_framer
     pick_restart <= event_cycle == LATCH_CYCLE - 7'd2;
   end
 
+  // schedule move
+  logic [6:0] cycle_before;
+  logic       moved;
+
+  always_ff @(posedge core_clock or posedge core_reset) begin
+    if (core_reset) cycle_before <= 7'(EVENT_CYCLES - 1);
+    else cycle_before <= event_cycle;
+  end
+
+  assign moved = event_cycle != ((cycle_before == 7'(EVENT_CYCLES - 1)) ? 7'd0 : cycle_before + 7'd1);
+
   // frame latch
   // An event sends results only if the crossing counter was valid at its k = 0 and stayed
-  // valid, with no core reset, up to the latch at 174. Two events overlap, so one flag
-  // follows each: the newer from the last k = 0, the older from the one before.
+  // valid, with no core reset and no schedule move, up to the latch at 174. Two events
+  // overlap, so one flag follows each: the newer from the last k = 0, the older from the one
+  // before.
   logic                   error_frame, running, results_wanted;
   logic                   timing_since_newer, timing_since_older;
   logic [11:0]            frame_crossing;
@@ -136,7 +150,10 @@ module output_framer
       timing_since_older <= 1'b0;
     end else if (event_cycle == 7'd0) begin
       timing_since_newer <= timing_valid;
-      timing_since_older <= timing_since_newer && timing_valid;
+      timing_since_older <= timing_since_newer && timing_valid && !moved;
+    end else if (moved) begin
+      timing_since_newer <= 1'b0;
+      timing_since_older <= 1'b0;
     end else begin
       timing_since_newer <= timing_since_newer && timing_valid;
       timing_since_older <= timing_since_older && timing_valid;
@@ -170,7 +187,7 @@ module output_framer
   // the payload symbols the chunk register shifts out one byte a symbol and reloads after
   // its eighth.
   logic                  prepare, encode, payload_symbol, last_header_symbol, chunk_reload;
-  logic [5:0]            prepare_symbol, prepare_symbol_next, encode_symbol;
+  logic [5:0]            prepare_symbol, prepare_symbol_next;
   logic [CHUNKS-1:0]     chunk_pick;
   logic [CHUNK_BITS-1:0] chunk_selected [LINKS];
   logic [CHUNK_BITS-1:0] chunk [LINKS];
@@ -375,11 +392,21 @@ module output_framer
   assign payload_chunk = {chunk[1], chunk[0]};
   assign payload_error = error_frame;
 
+  // The symbol index of a strobe follows from the event cycle, not from the latch, so that the
+  // strobes agree with a moved schedule from the cycle after the move. An encoding cycle is
+  // odd, and its strobe comes at the even cycle after it.
+  localparam logic [6:0] FIRST_ENCODE_CYCLE = LATCH_CYCLE + 7'd1;
+
+  logic [5:0] encode_symbol;
+
+  assign encode_symbol = (event_cycle >= FIRST_ENCODE_CYCLE)
+                         ? 6'((event_cycle - FIRST_ENCODE_CYCLE) >> 1)
+                         : 6'((event_cycle + 7'(EVENT_CYCLES) - FIRST_ENCODE_CYCLE) >> 1);
+
   // 8b/10b with the running disparity carried from frame to frame, RD- after reset
   always_ff @(posedge core_clock or posedge core_reset) begin
     if (core_reset) begin
       disparity <= '0;
-      encode_symbol <= '0;
       frame_strobe <= 1'b0;
       frame_symbol_index <= '0;
       frame_code <= '0;
@@ -389,9 +416,7 @@ module output_framer
         for (int link = 0; link < LINKS; link++) frame_code[10*link +: 10] <= code[link];
         disparity <= disparity_next;
         frame_symbol_index <= encode_symbol;
-        encode_symbol <= encode_symbol + 6'd1;
       end
-      if (latch) encode_symbol <= '0;
     end
   end
 

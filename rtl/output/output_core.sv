@@ -34,15 +34,31 @@ module output_core
   assign strobe_good = strobe_expected ? frame_strobe && frame_symbol_index == strobe_offset[6:1]
                                        : !frame_strobe;
 
+  // A crossing reset that moves the schedule stops the feed at once, so that the lane side
+  // completes the frame it is sending and waits for a whole frame of strobes on the new
+  // schedule. The strobes in the cycle of the move and the one after it were decided on the
+  // old schedule and are not counted as errors.
+  logic [6:0] cycle_before;
+  logic       moved, moved_before;
+
+  assign moved = event_cycle != ((cycle_before == 7'(EVENT_CYCLES - 1)) ? 7'd0 : cycle_before + 7'd1);
+
   logic [6:0] good_run;
 
   always_ff @(posedge core_clock or posedge core_reset) begin
     if (core_reset) begin
+      cycle_before <= 7'(EVENT_CYCLES - 1);
+      moved_before <= 1'b0;
       good_run <= '0;
       feeding <= 1'b0;
       schedule_error_count <= '0;
     end else begin
-      if (!strobe_good) begin
+      cycle_before <= event_cycle;
+      moved_before <= moved;
+      if (moved || moved_before) begin
+        good_run <= '0;
+        feeding <= 1'b0;
+      end else if (!strobe_good) begin
         good_run <= '0;
         feeding <= 1'b0;
         if (timing_valid && schedule_error_count != 16'hFFFF)

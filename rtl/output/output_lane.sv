@@ -369,15 +369,12 @@ module output_lane
       last_pushed_next = push_symbol == 6'(FRAME_SYMBOLS - 1);
     end
 
-    // a frame being completed ends when its last symbol has left the buffer
-    if (mode == NORMAL && !feeding) mode_next = FILLING;
+    // A frame being sent when the feed stops or the schedule jumps is completed, and ends when
+    // its last symbol has left the buffer. A frame whose last symbol was pushed on this edge
+    // is complete already.
+    if (mode == NORMAL && (!feeding || jumping)) mode_next = COMPLETING;
     if (mode == COMPLETING && last_pushed && data_left == 4'd0 && !(pushing && push_data))
       mode_next = FILLING;
-
-    if (jumping && mode == NORMAL) begin
-      mode_next = COMPLETING;
-      last_pushed_next = 1'b0;
-    end
     if (!phase_locked) mode_next = FILLING;
   end
 
