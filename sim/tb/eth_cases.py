@@ -815,18 +815,8 @@ PPM = {"eth_ppm_fast": 100, "eth_ppm_slow": -100}
 # empty frames after the vector stream keep the links aligned while a long case reads them
 EXTRA_PLUSARGS = {"eth_register_map": ["+filler_frames=600"]}
 
-# A case whose core restarts compares the events after the new crossing reset, which the
-# testbench places as for a forced core reset. That works at the vector case's own slot (0). At
-# slot 5 the first event after the crossing reset comes back as an error frame.
-SLOTS = {"requested_core_reset": 0}
-
-
-def slot_of(name):
-    return SLOTS.get(name, SLOT)
-
-
 def build(name, plant=None):
-    script = eh.Script(name, slot_of(name))
+    script = eh.Script(name, SLOT)
     if plant == "expected":
         script.registers[0x0000].reset = script.values[0x0000] = 0x4C314A43
     CASES[name](script)
@@ -886,7 +876,7 @@ def main():
         plusargs = [f"+phy_frames={(run / 'phy_frames.txt').resolve()}",
                     f"+phy_capture={(run / 'phy_capture.txt').resolve()}",
                     f"+monitor_log={(run / 'monitor.txt').resolve()}",
-                    f"+phy_ppm={PPM.get(arguments.case, -100)}", f"+geographic_slot={slot_of(arguments.case)}"]
+                    f"+phy_ppm={PPM.get(arguments.case, -100)}", f"+geographic_slot={SLOT}"]
         plusargs += EXTRA_PLUSARGS.get(arguments.case, [])
         (run / "eth_plusargs").write_text(" ".join(plusargs) + "\n")
         return 0

@@ -354,7 +354,7 @@ def main():
     parser.add_argument("--fault", choices=FAULTS, action="append", default=[])
     arguments = parser.parse_args()
     script = eth_cases.build(arguments.case)
-    board = FakeBoard(eth_cases.slot_of(arguments.case), arguments.fault)
+    board = FakeBoard(eth_cases.SLOT, arguments.fault)
     capture, monitor = board.run(script.lines)
     arguments.run.mkdir(parents=True, exist_ok=True)
     ppm = eth_cases.PPM.get(arguments.case, -100)

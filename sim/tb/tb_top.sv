@@ -607,15 +607,15 @@ module tb_top;
   // relock the links realign as well, so their towers are compared only after the recovery frames.
   // A board case keeps its numbering, because the readout looks events up by their header
   // crossings, and the core waits for the next crossing reset of the orbit. Until then it sends
-  // error frames on a grid of its own, and the output path moves to the schedule of that crossing
-  // reset only after two more frames, so the line is free up to the first frame compared.
+  // error frames on a grid of its own, so the line is free up to the frame of the first event
+  // that starts after that crossing reset.
   task automatic restart_timing();
     longint timing_crossing, links_crossing, next_crossing;
     next_crossing = (now() - ORIGIN) / BUNCH_PERIOD + 2;
     if (board_case) begin
       timing_crossing = bcr_crossing;
       while (timing_crossing < next_crossing) timing_crossing += ORBIT_CROSSINGS;
-      timing_crossing += 3 + 2 * 36;
+      timing_crossing += 3;
     end else begin
       rebase_crossing = next_crossing;
       while ((rebase_crossing - bcr_crossing) % 36 != 0) rebase_crossing++;
