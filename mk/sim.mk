@@ -35,14 +35,14 @@ sim_scenario_slot_17 := +geographic_slot=17 +event_limit=20
 SIM_MOVES := move_first_k99 move_first_k63 move_orbit_k99 move_orbit_k6 move_delay_k87 move_delay_k54
 SIM_MOVE_RUN := sim/tb/run_move_case.sh
 SIM_MOVE_ARGS := +scenario=schedule_move +move_event=1 +event_limit=6
-sim_move_first_k99 := +preamble_frames=$(SIM_PREAMBLE_FRAMES) +move=first +geographic_slot=5
-sim_move_first_k63 := +preamble_frames=$(SIM_PREAMBLE_FRAMES) +move=first +geographic_slot=17
-sim_move_orbit_k99 := +preamble_frames=$(SIM_PREAMBLE_FRAMES) +move=orbit +geographic_slot=5
-sim_move_orbit_k6 := +preamble_frames=$(SIM_PREAMBLE_FRAMES) +move=orbit +geographic_slot=0
+sim_move_first_k99 = +preamble_frames=$(SIM_PREAMBLE_FRAMES) +move=first +geographic_slot=5
+sim_move_first_k63 = +preamble_frames=$(SIM_PREAMBLE_FRAMES) +move=first +geographic_slot=17
+sim_move_orbit_k99 = +preamble_frames=$(SIM_PREAMBLE_FRAMES) +move=orbit +geographic_slot=5
+sim_move_orbit_k6 = +preamble_frames=$(SIM_PREAMBLE_FRAMES) +move=orbit +geographic_slot=0
 # the regular crossing reset that applies INPUT_DELAY comes an orbit after the first, so these runs
 # need 24 more preamble frames
-sim_move_delay_k87 := +preamble_frames=104 +move=input_delay +input_delay=12 +geographic_slot=5
-sim_move_delay_k54 := +preamble_frames=104 +move=input_delay +input_delay=45 +geographic_slot=5
+sim_move_delay_k87 = +preamble_frames=104 +move=input_delay +input_delay=12 +geographic_slot=5
+sim_move_delay_k54 = +preamble_frames=104 +move=input_delay +input_delay=45 +geographic_slot=5
 
 # the testbench starts its crossing reset once the reset tree of the board has released, and
 # preamble frames give the receivers time to scan their delay taps before the case starts
@@ -111,7 +111,7 @@ sim-scenarios: $(SIM_EXE) ## reset each domain alone in mid-traffic and relock P
 
 sim-moves: $(SIM_EXE) ## crossing resets that move the schedule: the frame in progress completed, no frame lost
 	-@$(foreach run,$(SIM_MOVES),$(SIM_MOVE_RUN) $(SIM_EXE) $(SIM_SCENARIO_CASE) $(SIM_BUILD)/runs/$(run) \
-	  $(sim_move_$(run)) $(SIM_MOVE_ARGS);)
+	  $(sim_$(run)) $(SIM_MOVE_ARGS);)
 	@$(call sim-verdicts,$(SIM_BUILD)/runs,$(SIM_MOVES))
 
 sim-selftest: $(SIM_STANDIN_EXE) ## on a stand-in board, show that good frames pass and bad ones fail
@@ -165,7 +165,7 @@ sim-coverage: $(SIM_COVERAGE_EXE) ## RTL line coverage merged over every board r
 	  $(foreach run,$(SIM_SCENARIOS),echo "$(SIM_RUN) $(SIM_COVERAGE_EXE) $(SIM_SCENARIO_CASE) \
 	    $(SIM_COVERAGE_RUNS)/$(run) $(SIM_SCENARIO_ARGS) $(sim_scenario_$(run)) $(call sim_coverage_file,$(run))";) \
 	  $(foreach run,$(SIM_MOVES),echo "$(SIM_MOVE_RUN) $(SIM_COVERAGE_EXE) $(SIM_SCENARIO_CASE) \
-	    $(SIM_COVERAGE_RUNS)/$(run) $(sim_move_$(run)) $(SIM_MOVE_ARGS) $(call sim_coverage_file,$(run))";) \
+	    $(SIM_COVERAGE_RUNS)/$(run) $(sim_$(run)) $(SIM_MOVE_ARGS) $(call sim_coverage_file,$(run))";) \
 	  $(foreach run,$(SIM_CI_CASES),echo "$(call sim_coverage_command,$(run))";) } > $(SIM_BUILD)/coverage/commands
 	@start=$$(date +%s); \
 	SIM_TIMEOUT=$(SIM_COVERAGE_TIMEOUT) xargs -P $(SIM_COVERAGE_JOBS) -d '\n' -I{} sh -c '{} > /dev/null 2>&1' \
