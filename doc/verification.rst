@@ -185,7 +185,7 @@ phase 0, 1, 2 and 3, so each phase is tried both at the first lock and at a relo
 Schedule moves
 --------------
 
-Six runs of ``long_random`` (``make sim-moves``, part of ``sim-ci``) send a BCR that moves the
+Seven runs of ``long_random`` (``make sim-moves``, part of ``sim-ci``) send a BCR that moves the
 board's schedule onto that of the links, so that event 1 is the first event whose k = 0 follows
 it. Before that BCR the board has no schedule (the first BCR after power-on), one 7 crossings off
 the links' (a BCR with an orbit error), or one without the links' ``INPUT_DELAY`` (the regular BCR
@@ -198,6 +198,7 @@ Run                BCR                           Slot   INPUT_DELAY   k
 ================== ============================= ====== ============= =====
 ``move_first_k99`` first after power-on          5      0             99
 ``move_first_k63`` first after power-on          17     0             63
+``move_first_k45`` first after power-on          23     0             45
 ``move_orbit_k99`` with an orbit error           5      0             99
 ``move_orbit_k6``  with an orbit error           0      0             6
 ``move_delay_k87`` applies ``INPUT_DELAY``       5      12            87
@@ -215,7 +216,8 @@ lines from their edges and requires the following:
   before event 1 are error frames numbered with the core's crossing counter at their k = 174, and
   the first frame after them is that of event 1.
 * The frame of an event before event 1 is there when it starts 700 line bits or more after the
-  start of the crossing that carried the BCR.
+  start of the crossing that carried the BCR. In ``move_first_k45`` the error frame of event 0
+  starts 705 line bits after it.
 
 Ethernet and register bus cases
 -------------------------------
@@ -381,7 +383,7 @@ Coverage
 --------
 
 ``make sim-coverage`` builds the testbench with Verilator line coverage and makes every board run
-that CI makes: the 14 cases, 8 scenarios and 6 schedule moves of ``sim-ci``, the 15 cases of ``sim-eth`` and the 6 of
+that CI makes: the 14 cases, 8 scenarios and 7 schedule moves of ``sim-ci``, the 15 cases of ``sim-eth`` and the 6 of
 ``sim-board``. They run four at a time (``SIM_COVERAGE_JOBS``) with a time-out of 1,800 s each,
 and every run writes its own coverage file. ``sim/tb/coverage_report.py`` merges the files with
 ``verilator_coverage`` and reports the share of lines covered in ``rtl/`` by file and by folder.

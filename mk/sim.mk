@@ -31,12 +31,15 @@ sim_scenario_slot_17 := +geographic_slot=17 +event_limit=20
 
 # crossing resets that move the schedule onto the links' own: the first one, one with an orbit error
 # and one that applies INPUT_DELAY, each landing at a k of 66 or more and at one below 66 (the name
-# gives it); sim/tb/check_move.py checks the line around each from its edges
-SIM_MOVES := move_first_k99 move_first_k63 move_orbit_k99 move_orbit_k6 move_delay_k87 move_delay_k54
+# gives it), and a first one whose error frame for event 0 starts 141 core cycles after the crossing
+# reset; sim/tb/check_move.py checks the line around each from its edges
+SIM_MOVES := move_first_k99 move_first_k63 move_first_k45 move_orbit_k99 move_orbit_k6 move_delay_k87 \
+  move_delay_k54
 SIM_MOVE_RUN := sim/tb/run_move_case.sh
 SIM_MOVE_ARGS := +scenario=schedule_move +move_event=1 +event_limit=6
 sim_move_first_k99 = +preamble_frames=$(SIM_PREAMBLE_FRAMES) +move=first +geographic_slot=5
 sim_move_first_k63 = +preamble_frames=$(SIM_PREAMBLE_FRAMES) +move=first +geographic_slot=17
+sim_move_first_k45 = +preamble_frames=$(SIM_PREAMBLE_FRAMES) +move=first +geographic_slot=23
 sim_move_orbit_k99 = +preamble_frames=$(SIM_PREAMBLE_FRAMES) +move=orbit +geographic_slot=5
 sim_move_orbit_k6 = +preamble_frames=$(SIM_PREAMBLE_FRAMES) +move=orbit +geographic_slot=0
 # the regular crossing reset that applies INPUT_DELAY comes an orbit after the first, so these runs
