@@ -180,10 +180,9 @@ Missed targets, failing tests and parts not yet built, each with its reason.
 12. The netlist smoke test (`make sim-netlist`, 9708e33) runs one case on the whole design,
     long_random with a core reset written to `RESET_CONTROL` over Ethernet, but does not exercise
     the playback, spy and readout memories, which are compared with their netlists only in
-    `make memory-model-test`. The forced reset and relock scenarios cannot run on the netlist. At
-    slot 5 the first event after the crossing reset that follows a requested core reset comes back
-    as an error frame, so the case runs at slot 0; whether the board or the testbench is at fault
-    has not been settled.
+    `make memory-model-test`. The forced reset and relock scenarios cannot run on the netlist. The
+    netlist smoke test has not been run since the output path's schedule-move mend, which moved
+    the case from slot 0 to slot 5.
 13. The DP16KD bit layout of every mode follows Yosys's mapping and the project's model, and no
     copy of the device's memory documentation was at hand to cite for it. For the 36-bit read of
     the 16 event ring memories Yosys takes the lower half from DOA where nextpnr's lowering of
