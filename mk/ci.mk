@@ -4,13 +4,14 @@ CI_DIR = $(BUILD)/ci
 # nor packs it. The longest checks start first.
 CI_CHECKS := synth sim-ci mutation-check lane-test lint model-test cases-check tables-check timing-test \
   settings-test link-test results-test readout-test eth-test bus-test host-test playback-test clocking-test \
-  pinplan-check sim-eth sim-board sim-icarus memory-model-test
+  pinplan-check sim-eth sim-board sim-random-start sim-icarus memory-model-test
 CI_JOBS ?= 6
 
-# sim-eth and sim-board reuse the board testbench that sim-ci builds, so they wait rather than build it
+# sim-eth, sim-board and sim-random-start reuse the board testbench that sim-ci builds, so they wait rather than build it
 # twice at once
 ci-sim-eth: ci-sim-ci
 ci-sim-board: ci-sim-ci
+ci-sim-random-start: ci-sim-ci
 
 ci-%:
 	@mkdir -p $(CI_DIR)

@@ -33,14 +33,17 @@ sim_scenario_slot_17 := +geographic_slot=17 +event_limit=20
 # preamble frames give the receivers time to scan their delay taps before the case starts
 SIM_TOP_DEFINES := -DTB_READY='!dut.core_reset && !dut.lane_left_reset && !dut.lane_right_reset' \
   -DRIGHT_LANE_CLOCK=dut.lane_right_clock
-# probes of the register bus and inside units, which the RTL builds have and a synthesized netlist
-# need not keep
-SIM_PROBE_DEFINES := -DREGISTER_BUS=dut -DRESET_REQUESTS=dut.register_reset_request \
+# probes of the register bus and inside units, and the start of the reset tree, which the RTL builds
+# have and a synthesized netlist need not keep
+SIM_PROBE_DEFINES := -DREGISTER_BUS=dut -DRESET_REQUESTS=dut.register_reset_request -DRESET_TREE \
   -DRETAINED_WRITE_ENABLE='(dut.core_register_block.settings_block.write_lands \
     || dut.core_register_block.settings_block.table_write_enable || dut.core.image.table_enable_held)'
 SIM_PREAMBLE_FRAMES ?= 80
 
-SIM_VERILATOR := verilator --cc --exe --build --timing --timescale 1ps/1ps -j 0 -O3 -Wno-fatal --top-module tb_top \
+# --x-initial unique (Verilator's default, stated because runs depend on it) leaves every variable
+# without an initial value at zero, or at random with +verilator+rand+reset+2 and +verilator+seed+N
+SIM_VERILATOR := verilator --cc --exe --build --timing --timescale 1ps/1ps -j 0 -O3 -Wno-fatal --x-initial unique \
+  --top-module tb_top \
   -MAKEFLAGS "OPT_FAST=-O2 OPT_SLOW=-O2 OPT_GLOBAL=-O2" -CFLAGS "-DVL_USER_FINISH -DVL_USER_STOP" \
   -o Vtb_top
 SIM_TOP_SOURCES = $(RTL_ALL) $(SIM_MODELS) $(SIM_TB)
@@ -129,7 +132,8 @@ sim-icarus: ## short four-state run in Icarus: no unknown control output once th
 SIM_COVERAGE_RUNS := $(SIM_BUILD)/coverage/runs
 SIM_COVERAGE_JOBS ?= 4
 SIM_COVERAGE_TIMEOUT ?= 1800
-SIM_COVERAGE_NAMES = $(SIM_BOARD_CASES) $(SIM_ETH_CASES) $(SIM_SCENARIOS) $(SIM_CI_CASES)
+SIM_COVERAGE_NAMES = $(SIM_BOARD_CASES) $(SIM_ETH_CASES) $(SIM_SCENARIOS) $(SIM_CI_CASES) \
+  $(addprefix random_start_,$(SIM_RANDOM_SEEDS))
 sim_coverage_file = +verilator+coverage+file+$(abspath $(SIM_COVERAGE_RUNS))/$(1)/coverage.dat
 sim_coverage_command = $(SIM_RUN) $(SIM_COVERAGE_EXE) $(1) $(SIM_COVERAGE_RUNS)/$(1) \
   +preamble_frames=$(SIM_PREAMBLE_FRAMES) $(call sim_coverage_file,$(1))
@@ -141,6 +145,9 @@ sim-coverage: $(SIM_COVERAGE_EXE) ## RTL line coverage merged over every board r
 	    $(call sim_coverage_file,$(run))";) \
 	  $(foreach run,$(SIM_ETH_CASES),echo "$(SIM_ETH_RUN) $(SIM_COVERAGE_EXE) $(run) $(SIM_COVERAGE_RUNS)/$(run) \
 	    $(SIM_ETH_VECTORS) $(SIM_ETH_ARGS) $(call sim_coverage_file,$(run))";) \
+	  $(foreach seed,$(SIM_RANDOM_SEEDS),echo "$(SIM_ETH_RUN) $(SIM_COVERAGE_EXE) $(SIM_RANDOM_CASE) \
+	    $(SIM_COVERAGE_RUNS)/random_start_$(seed) $(SIM_ETH_VECTORS) $(SIM_RANDOM_ARGS) +verilator+seed+$(seed) \
+	    $(call sim_coverage_file,random_start_$(seed))";) \
 	  $(foreach run,$(SIM_SCENARIOS),echo "$(SIM_RUN) $(SIM_COVERAGE_EXE) $(SIM_SCENARIO_CASE) \
 	    $(SIM_COVERAGE_RUNS)/$(run) $(SIM_SCENARIO_ARGS) $(sim_scenario_$(run)) $(call sim_coverage_file,$(run))";) \
 	  $(foreach run,$(SIM_CI_CASES),echo "$(call sim_coverage_command,$(run))";) } > $(SIM_BUILD)/coverage/commands

@@ -791,6 +791,53 @@ def case_requested_core_reset(script):
     script.post("each reset alone", alone_check(CORE))
 
 
+# a start with random flip-flop values: frames from the end of the power-on reset
+
+def case_power_on(script):
+    """The PHY model sends from the end of the power-on reset (+phy_early). The first query must be
+    answered, and no frame counts as dropped, then or after the compared events."""
+    start(script)
+    read_counters = [eh.RX_FRAMES, eh.RX_FCS_ERRORS, eh.RX_DROPPED, eh.TX_FRAMES]
+    script.read_values(read_counters, "receive counters after the power-on reset")
+    script.frame(ef.arp_request(script.host, script.board.ip))
+    script.expect("arp", "ARP reply", eh.arp_reply_check(script))
+    script.gate()
+    script.read_values(read_counters + [ETH_SCRATCH, IP_ADDRESS], "receive counters after the compared events")
+
+
+# both lane domains reset at once: every link is bad until it has realigned
+
+ERROR_FRAME_COUNT, INPUT_ERROR_EVENTS, LINK_BAD_MASK = 0x012B, 0x012C, 0x012D
+LANE_REALIGN_NS = 100_000
+MINIMUM_ERROR_FRAMES = 40
+
+
+def case_lane_reset_input_errors(script):
+    start(script)
+    script.gate()
+    for address in (EVENT_COUNT, ERROR_FRAME_COUNT, INPUT_ERROR_EVENTS):
+        script.values[address] = None
+    script.request([ef.block_read(EVENT_COUNT, 3)], sequence=0, label="event counters before the lane resets")
+    script.request([ef.write(RESET_CONTROL, 1 << LANE_LEFT | 1 << LANE_RIGHT)], label="lane resets")
+    script.values[LINK_BAD_MASK] = 0
+    script.request([ef.block_read(EVENT_COUNT, 4)], sequence=0, label="event counters after the lane resets",
+                   delay=LANE_REALIGN_NS)
+
+    def check(context):
+        before = context["responses"]["event counters before the lane resets"].operations[0][4]
+        after = context["responses"]["event counters after the lane resets"].operations[0][4]
+        events, errors, inputs = ((later - earlier) & 0xFFFFFFFF for earlier, later in zip(before, after[:3]))
+        print(f"  EVENT_COUNT +{events}, ERROR_FRAME_COUNT +{errors}, INPUT_ERROR_EVENTS +{inputs}")
+        faults = []
+        if errors < MINIMUM_ERROR_FRAMES:
+            faults.append(f"{errors} error frames while the links realigned, at least {MINIMUM_ERROR_FRAMES} expected")
+        if not errors <= inputs <= errors + events:
+            faults.append(f"INPUT_ERROR_EVENTS +{inputs}, expected from +{errors} (every error frame) to "
+                          f"+{errors + events}")
+        return faults
+    script.post("every event with a bad link counts in INPUT_ERROR_EVENTS", check)
+
+
 CASES = {
     "eth_arp": case_arp,
     "eth_icmp": case_icmp,
@@ -808,12 +855,16 @@ CASES = {
     "reset_retained_write": case_retained_cut,
     "eth_register_map": case_register_map,
     "requested_core_reset": case_requested_core_reset,
+    "power_on_start": case_power_on,
+    "lane_reset_input_errors": case_lane_reset_input_errors,
 }
 
 PPM = {"eth_ppm_fast": 100, "eth_ppm_slow": -100}
 
-# empty frames after the vector stream keep the links aligned while a long case reads them
-EXTRA_PLUSARGS = {"eth_register_map": ["+filler_frames=600"]}
+# empty frames after the vector stream keep the links aligned while a long case reads them, and
+# +phy_early sends the first frame at the end of the power-on reset
+EXTRA_PLUSARGS = {"eth_register_map": ["+filler_frames=600"], "lane_reset_input_errors": ["+filler_frames=300"],
+                  "power_on_start": ["+phy_early"]}
 
 # A case whose core restarts compares the events after the new crossing reset, which the
 # testbench places as for a forced core reset. That works at the vector case's own slot (0). At

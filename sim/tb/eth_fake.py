@@ -13,7 +13,9 @@ import eth_host as eh
 CYCLE = eh.ETH_CYCLE
 RESET_CYCLES = 125
 FAULTS = ("fcs", "ip_checksum", "udp_checksum", "replay", "cut_effect", "extra_frame", "no_monitor", "early_access",
-          "mdio_busy", "event_rate")
+          "mdio_busy", "event_rate", "input_errors")
+# every link is bad for this long once both lane domains have been reset together
+LANE_OUTAGE = 60_000_000
 
 
 class FakeBoard:
@@ -46,6 +48,7 @@ class FakeBoard:
         self.mdio_busy_until = 0
         self.phy_registers = {}
         self.event_base = 0
+        self.lane_outage = None
 
         # a running board: timing valid, clocks locked and every link aligned once
         self.values.update({0x0006: 0x000A000D, 0x0120: 1, 0x0121: 100})
@@ -92,13 +95,24 @@ class FakeBoard:
                 self.write_register(register, value)
                 if address == eth_cases.EVENT_COUNT:
                     self.event_base = time
-            elif address == eth_cases.EVENT_COUNT:
-                period = eth_cases.EVENT_PERIOD_NS / (2 if "event_rate" in self.faults else 1)
-                data = int((time - self.event_base) / 1000 / period)
+            elif address in (eth_cases.EVENT_COUNT, eth_cases.ERROR_FRAME_COUNT, eth_cases.INPUT_ERROR_EVENTS):
+                data = self.event_counters(time)[address - eth_cases.EVENT_COUNT]
             elif status == 0:
                 data = self.values[address]
         self.monitor.append(f"answer {answered} {status} {data:08x}")
         return status, data
+
+    def event_counters(self, time):
+        """EVENT_COUNT, ERROR_FRAME_COUNT and INPUT_ERROR_EVENTS: one frame every event, an error
+        frame while every link is bad, and each of those an input error event."""
+        period = eth_cases.EVENT_PERIOD_NS * 1000 / (2 if "event_rate" in self.faults else 1)
+        frames = int((time - self.event_base) / period)
+        errors = 0
+        if self.lane_outage is not None:
+            start = max(self.lane_outage, self.event_base)
+            errors = max(0, int((min(time, self.lane_outage + LANE_OUTAGE) - start) / period))
+        inputs = 0 if "input_errors" in self.faults else errors
+        return frames - errors, errors, inputs
 
     def mdio(self, write, value):
         """MDIO_COMMAND with a PHY at address 1 whose registers read 0x7940 + register."""
@@ -127,6 +141,8 @@ class FakeBoard:
             if address == eh.TX_FRAMES:
                 self.transmit_base = self.transmitted
         elif register.access == "W1P":
+            if value >> eh.LANE_LEFT & value >> eh.LANE_RIGHT & 1:
+                self.lane_outage = self.bus_time
             for domain in range(5):
                 if value >> domain & 1:
                     self.request_reset(domain)

@@ -2,6 +2,7 @@
 
 module register_monitor (
   input logic        eth_clock,
+  input logic        listening,
   input logic [4:0]  domain_reset,
   input logic        connected,
   input logic        bus_request,
@@ -28,7 +29,7 @@ module register_monitor (
   end
 
   always @(posedge eth_clock)
-    if (handle != 0 && connected) begin
+    if (handle != 0 && connected && listening) begin
       if (bus_request) $fdisplay(handle, "request %0t %0d %04x %08x", $time, bus_write, bus_address, bus_write_data);
       if (bus_done) $fdisplay(handle, "answer %0t %0d %08x", $time, bus_status, bus_read_data);
     end

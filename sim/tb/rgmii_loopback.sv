@@ -102,7 +102,7 @@ module rgmii_loopback;
   initial #100000 start = 1'b1;
 
   rgmii_phy phy (
-    .start, .origin(64'sd0), .gate(1'b1), .eth_clock(clock), .bus_request(1'b0), .domain_reset(5'b0),
+    .start, .listening(1'b1), .origin(64'sd0), .gate(1'b1), .eth_clock(clock), .bus_request(1'b0), .domain_reset(5'b0),
     .rx_clock, .rx_data, .rx_control,
     .tx_clock, .tx_data, .tx_control,
     .active, .done, .captured

@@ -7,6 +7,7 @@ module rgmii_phy
   import tb_line_pkg::now, tb_line_pkg::wait_until;
 (
   input  logic       start,
+  input  logic       listening,
   input  longint     origin,
   input  logic       gate,
   input  logic       eth_clock,
@@ -254,7 +255,7 @@ module rgmii_phy
   end
 
   // transmit capture, sampled 2 ns after each clock edge as the PHY delays the clock
-  always @(posedge tx_clock) begin
+  always @(posedge tx_clock) if (listening) begin
     #(TRANSMIT_DELAY);
     low_nibble = tx_data;
     enable_sample = tx_control;
@@ -266,7 +267,7 @@ module rgmii_phy
     end
   end
 
-  always @(negedge tx_clock) begin
+  always @(negedge tx_clock) if (listening) begin
     #(TRANSMIT_DELAY);
     if (enable_sample) begin
       if (!capturing) begin

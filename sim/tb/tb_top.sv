@@ -333,6 +333,39 @@ module tb_top;
     .geographic_address, .led
   );
 
+`ifdef RESET_TREE
+  // A flip-flop of the reset tree that starts at 1 gives the resets behind it no rising edge, so
+  // their flip-flops would take the reset only at their first clock edge, after one edge on
+  // random values, which the device never does: there every flip-flop starts at its set or reset
+  // value. In a run with random start values the stages of the reset tree therefore start
+  // deasserted, and the power-on reset rises through every one of them.
+  initial begin
+    {dut.resets.hold_core, dut.resets.hold_lane_right, dut.resets.hold_lane_left, dut.resets.hold_eth,
+     dut.resets.hold_phy_receive, dut.resets.pll_left_reset, dut.resets.divider_left_reset} = '0;
+    {dut.resets.core_power_on_release.chain, dut.resets.core_release.chain, dut.resets.output_release.chain,
+     dut.resets.lane_right_release.chain, dut.resets.lane_left_release.chain, dut.resets.eth_release.chain,
+     dut.resets.phy_receive_release.chain, dut.timing_reset_sync.chain} = '0;
+    {dut.clock_sequence.right_supervisor.pll_reset, dut.clock_sequence.holdover_supervisor.pll_reset,
+     dut.clock_sequence.divider_right_reset} = '0;
+    dut.core.core_reset_held = 1'b0;
+    {dut.g_bank_reset[0].core_copy, dut.g_bank_reset[1].core_copy, dut.g_bank_reset[2].core_copy,
+     dut.g_bank_reset[3].core_copy} = '0;
+    {dut.g_bank_reset[0].lane_copy, dut.g_bank_reset[1].lane_copy, dut.g_bank_reset[2].lane_copy,
+     dut.g_bank_reset[3].lane_copy} = '0;
+  end
+
+  for (genvar unit = 0; unit < 20; unit++) begin : unit_reset_start
+    initial dut.core.g_unit_reset[unit].unit_reset = 1'b0;
+  end
+
+  for (genvar link = 0; link < 32; link++) begin : link_reset_start
+    initial begin
+      dut.links[link].receiver.link_reset = 1'b0;
+      dut.links[link].receiver.datapath.fifo.fifo_reset = 1'b0;
+    end
+  end
+`endif
+
   // PHY on the RGMII pins, and the monitor of resets and register accesses
   logic [4:0] domain_reset;
   logic       bus_connected, bus_request, bus_write, bus_done;
@@ -362,8 +395,38 @@ module tb_top;
   assign {bus_connected, bus_request, bus_write, bus_address, bus_write_data, bus_done, bus_status, bus_read_data} = '0;
 `endif
 
+  // Until the power-on reset has reached the Ethernet flip-flops they hold their start values, which
+  // a run with random start values makes random, so the Ethernet lines are watched only from the
+  // second Ethernet edge after the Ethernet reset has asserted. +phy_early starts the PHY model's
+  // frames once the Ethernet and PHY receive domains first leave reset, rather than once the event
+  // plan is fixed.
+  bit eth_watched = 1'b0;
+  bit phy_start = 1'b0;
+
+  initial begin
+`ifdef STANDIN
+    eth_watched = 1'b1;
+`else
+    wait (domain_reset[3] === 1'b1);
+    repeat (2) @(posedge eth_clock);
+    eth_watched = 1'b1;
+`endif
+  end
+
+  initial begin
+    if ($test$plusargs("phy_early")) begin
+      wait (eth_watched);
+      wait (domain_reset[3] === 1'b0 && domain_reset[4] === 1'b0);
+      $display("PHY model starts at %0t, as the Ethernet domains leave the power-on reset", $time);
+    end else begin
+      wait (plan_ready);
+    end
+    phy_start = 1'b1;
+  end
+
   rgmii_phy phy (
-    .start(plan_ready), .origin(event0_time), .gate(traffic_checked), .eth_clock, .bus_request, .domain_reset,
+    .start(phy_start), .listening(eth_watched), .origin(event0_time), .gate(traffic_checked), .eth_clock, .bus_request,
+    .domain_reset,
     .rx_clock(rgmii_rx_clock), .rx_data(rgmii_rx_data), .rx_control(rgmii_rx_control),
     .tx_clock(rgmii_tx_clock), .tx_data(rgmii_tx_data), .tx_control(rgmii_tx_control),
     .active(phy_active), .done(phy_done), .captured(phy_captured),
@@ -482,7 +545,7 @@ module tb_top;
 `endif
 
   register_monitor monitor (
-    .eth_clock, .domain_reset, .connected(bus_connected), .bus_request, .bus_write, .bus_address,
+    .eth_clock, .listening(eth_watched), .domain_reset, .connected(bus_connected), .bus_request, .bus_write, .bus_address,
     .bus_write_data, .bus_done, .bus_status, .bus_read_data
   );
 
