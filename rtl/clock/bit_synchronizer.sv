@@ -7,8 +7,12 @@ module bit_synchronizer #(
   output logic [WIDTH-1:0] data_out
 );
 
-  // every bit is synchronized alone, so only levels or Gray-coded values may pass
-  (* async_reg = "true" *) logic [WIDTH-1:0] stage [STAGES];
+  // Every bit is synchronized alone, so only levels or Gray-coded values may pass. The stages
+  // have no reset and start from their configuration value of zero, the start value of every
+  // pointer and toggle that they carry, so a receiver never sees a pointer that was not sent.
+  /* verilator lint_off PROCASSINIT */
+  (* async_reg = "true" *) logic [STAGES-1:0][WIDTH-1:0] stage = '0;
+  /* verilator lint_on PROCASSINIT */
 
   always_ff @(posedge clock) begin
     stage[0] <= data_in;

@@ -117,7 +117,7 @@ module event_image
   // block sends a row. The read is registered twice, so the row holds from k = 28 + 4 eta to
   // 31 + 4 eta.
   logic        event_bank;
-  logic        table_enable_held, table_bank_held;
+  logic        table_bank_held;
   logic [4:0]  table_row_held;
   logic [44:0] table_data_held;
   logic [44:0] settings_table [48];
@@ -128,6 +128,12 @@ module event_image
       for (int bank = 0; bank < 2; bank++)
         settings_table[16*(row / 8) + 8*bank + row % 8] =
           {tables_pkg::CALIBRATION_DEFAULT[12*row +: 12], tables_pkg::SCALE_DEFAULT[33*row +: 33]};
+
+  // The write strobe has no reset, like the banks it writes, and starts low from the
+  // configuration, so the first core edge writes no row.
+  /* verilator lint_off PROCASSINIT */
+  logic table_enable_held = 1'b0;
+  /* verilator lint_on PROCASSINIT */
 
   always_ff @(posedge core_clock) begin
     table_enable_held <= table_write_enable;

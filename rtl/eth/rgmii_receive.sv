@@ -76,15 +76,24 @@ module rgmii_receive #(
   // frame parser
   typedef enum logic [1:0] {IDLE, PREAMBLE_SEARCH, DATA, DISCARD} state_t;
 
-  state_t      state;
+  // The receive clock runs before the power-on reset reaches this domain, so the parser state, the
+  // frame flags and the write request start from their reset values, which the lost-frame toggle
+  // and the write stage sample on those edges.
+  /* verilator lint_off PROCASSINIT */
+  state_t      state = IDLE;
+  logic        overflowed = 1'b0;
+  logic        held = 1'b0;
+  logic        written = 1'b0;
+  logic        write_request = 1'b0;
+  /* verilator lint_on PROCASSINIT */
   logic [31:0] crc, crc_next;
   logic [10:0] length;
-  logic        errored, overflowed, held, written;
+  logic        errored;
   logic [7:0]  held_byte;
   logic        frame_end, frame_good, room_lost, closing;
 
   // write request: the word is byte, last, good, cut
-  logic        request_next, write_request, write_room, frame_open;
+  logic        request_next, write_room, frame_open;
   logic [10:0] request_word_next, request_word, write_word;
 
   // The write stage has no reset, and only its enable samples the reset-cleared request, so a

@@ -570,7 +570,7 @@ module jet_board_top
     .latency_miss,
     .event_sent(frame_started && !payload_error),
     .error_frame_sent(frame_started && payload_error),
-    .input_error_event(frame_started && !payload_error && bad_link_count != 6'd0),
+    .input_error_event(frame_started && bad_link_count != 6'd0),
     .timing_error(marker_error),
     .accept(1'b0),
     .accept_own(1'b0),
