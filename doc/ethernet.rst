@@ -56,8 +56,10 @@ reported to the Ethernet domain by a toggle and counted in ``RX_DROPPED``.
 
 The FIFO pointers are Gray-coded and cross through two flip-flops each. The write and read
 pointers, the write stage in front of the block RAM, the flag that tells whether the next word
-starts a frame and the lost-frame toggle have no reset and start from their configuration value,
-so a reset of either domain alone never moves a pointer that the other domain follows. Only the
+starts a frame, the lost-frame toggle and the synchronizer stages that carry them have no reset and
+start from their configuration value, so a reset of either domain alone never moves a pointer that
+the other domain follows. The parser and the write request start from their reset values, because
+the receive clock runs before the power-on reset reaches the PHY receive domain. Only the
 write enable samples the reset-cleared request of the PHY receive side, so a reset on an edge
 writes a whole word or none. The read side ends in a fabric register behind the block RAM.
 

@@ -578,7 +578,7 @@ Core status and timing
      - 0
      - core
      - no
-     - events with at least one bad link
+     - events with at least one bad link, error frames included
    * - 0x012D
      - ``LINK_BAD_MASK``
      - 32

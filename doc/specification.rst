@@ -1157,11 +1157,16 @@ Resets
 ------
 
 Every domain has its own reset, asserted asynchronously and released synchronously. The power-on
-reset, which starts from a counter in the Ethernet domain, resets everything and loads the reset
-values of the retained configuration. Retained configuration (the registers marked retained in the
-interface chapter, including the calibration and scale tables) is cleared only by the power-on
-reset, except that the tables take their reset values from the configuration (see `Settings`_).
-The clock and reset controller is reset only by the power-on reset.
+reset, which starts from a counter in the Ethernet domain, asserts every domain reset and loads the
+reset values of the retained configuration. Every flip-flop whose value is used before it is
+written is cleared by it, or takes its value from the configuration where no reset may move it:
+the power-on counter, the stages of every synchronizer, the pointers, write stage, frame-start flag
+and lost-frame toggle of the Ethernet receive FIFO, and the write strobe of the settings banks. The
+parser of the Ethernet receiver also takes its reset values from the configuration, because its
+clock runs before the power-on reset reaches it. Retained configuration (the registers marked
+retained in the interface chapter, including the calibration and scale tables) is cleared only by
+the power-on reset, except that the tables take their reset values from the configuration (see
+`Settings`_). The clock and reset controller is reset only by the power-on reset.
 
 ============ =========================================== =============================================== ==========================================
 Domain       Cleared by its reset                        Seen outside during the reset                   After the reset

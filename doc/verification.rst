@@ -239,7 +239,17 @@ eth_register_map             every register of the map on a running board (see b
                              counters cleared and read again, ``EVENT_COUNT`` against time,
                              bits above each field, status 2 in each decoder, the memory
                              windows, and an MDIO write and read of one PHY register
+lane_reset_input_errors      both lane domains reset by one write to ``RESET_CONTROL``,
+                             and ``EVENT_COUNT``, ``ERROR_FRAME_COUNT`` and
+                             ``INPUT_ERROR_EVENTS`` read before it and 100 µs after it
+                             (see below)
 ============================ ================================================================ ==========
+
+In ``lane_reset_input_errors`` every link is bad until it has realigned, so the events in between
+go out as error frames. ``ERROR_FRAME_COUNT`` must grow by at least 40, ``INPUT_ERROR_EVENTS`` by
+at least as much as ``ERROR_FRAME_COUNT`` and by no more than both frame counts together, and
+``LINK_BAD_MASK`` must read 0 at the end. 300 empty frames after the vector stream keep the links
+running.
 
 ``eth_register_map`` reads the map after the compared events, with 600 empty frames after the
 vector stream to keep the links aligned. A running board must read ``TIMING_STATUS`` 1,
@@ -310,6 +320,7 @@ reset case without a monitor log                                fail
 fake board that executes an access during a reset               fail
 fake board that takes an MDIO command while one runs            fail
 fake board that counts events twice as fast                     fail
+fake board that counts no error frame in ``INPUT_ERROR_EVENTS`` fail
 =============================================================== =================
 
 Four-state check
@@ -319,6 +330,28 @@ Four-state check
 release of the core and both lane resets it watches ``link_tx``, ``rgmii_tx_clock``,
 ``rgmii_tx_data``, ``rgmii_tx_control``, ``mdio_clock``, ``phy_reset_n`` and ``led`` for 5 µs,
 and any bit that is X or Z fails. Each of the 14 bits is one check.
+
+Random start
+------------
+
+``make sim-random-start`` runs ``power_on_start`` with ``+verilator+rand+reset+2`` and each seed
+of ``SIM_RANDOM_SEEDS`` (1, 9, 11 and 12), so every variable without an initial value in the RTL
+starts at a random value. The executable is the one of ``sim-ci``, which is built with
+``--x-initial unique``. The PHY model sends as soon as the Ethernet and PHY receive domains leave
+the power-on reset (``+phy_early``). The first sequence query must be answered, ``RX_FRAMES``,
+``RX_FCS_ERRORS``, ``RX_DROPPED`` and ``TX_FRAMES`` must follow the frames sent, both then and after
+the compared events, and events 0 to 7 of ``long_random``, which hold a jet in every η row, are
+compared with the model. A bank or shadow write enable that is high during a core reset also
+fails the run. Seeds 9, 11 and 12 are those among 1 to 16 whose random values write a bank row in
+use when the bank write strobe of the event image has no start value.
+
+The device starts every flip-flop at its set or reset value. A stage of the reset tree that starts
+at 1 in simulation gives the resets behind it no rising edge, so their flip-flops would take the
+reset only on their first clock edge, after one edge on random values. The testbench therefore
+starts the stages of the reset tree deasserted (``RESET_TREE`` define, RTL builds only), and the
+power-on reset reaches every asynchronous reset before the PLL clocks run. A flip-flop added to the
+reset tree must be added to that list. The monitor and the PHY model watch the Ethernet lines from
+the second Ethernet edge after the Ethernet reset has asserted.
 
 Checker self-test
 -----------------
@@ -424,22 +457,24 @@ Lines                                        Reason
 Running
 -------
 
-================== ==========================================================================
-Target             Action
-================== ==========================================================================
-``sim``            one case, ``make sim CASE=name``, with extra plusargs in ``SIM_ARGS``
-``sim-ci``         the checker self-test, the CI cases and the scenarios, each with its wall
-                   time, then the verdicts of all runs; it fails on the first failed run
-``sim-scenarios``  the reset and relock scenarios alone
-``sim-selftest``   the stand-in runs of the table above
-``sim-eth``        the Ethernet and register bus cases, two at a time (``SIM_ETH_JOBS``), after
-                   ``sim-eth-selftest``
-``sim-long``       ``long_random`` at full rate with simulated events per wall second
-``sim-icarus``     the four-state check
-``sim-coverage``   the line coverage report
-``sim-board``      the board cases, two at a time, each with its checks, after the board
-                   checker self-test
-================== ==========================================================================
+====================== ==========================================================================
+Target                 Action
+====================== ==========================================================================
+``sim``                one case, ``make sim CASE=name``, with extra plusargs in ``SIM_ARGS``
+``sim-ci``             the checker self-test, the CI cases and the scenarios, each with its wall
+                       time, then the verdicts of all runs; it fails on the first failed run
+``sim-scenarios``      the reset and relock scenarios alone
+``sim-selftest``       the stand-in runs of the table above
+``sim-eth``            the Ethernet and register bus cases, two at a time (``SIM_ETH_JOBS``), after
+                       ``sim-eth-selftest``
+``sim-long``           ``long_random`` at full rate with simulated events per wall second
+``sim-icarus``         the four-state check
+``sim-coverage``       the line coverage report
+``sim-board``          the board cases, two at a time, each with its checks, after the board
+                       checker self-test
+``sim-random-start``   ``power_on_start`` from random start values, two seeds at a time
+                       (``SIM_RANDOM_JOBS``)
+====================== ==========================================================================
 
 Builds and run folders are placed in ``build/sim``. A run that exceeds ``SIM_TIMEOUT`` seconds
 (300 by default) fails.
@@ -459,6 +494,8 @@ Plusarg              Meaning
 ``xcheck``           run the four-state check instead of the frame comparison
 ``xcheck_length``    ns of the four-state check (5,000)
 ``pll_lock_ns``      lock time of the PLL models in ns
+``phy_early``        start the PHY model's frames when the Ethernet domains leave the power-on
+                     reset, not once the event plan is fixed
 ==================== ========================================================================
 
 Board cases

@@ -16,11 +16,12 @@ the testbenches `sim/tb/` and `tests/`, the host package `host/`, the constraint
 
 | Command | What it does |
 |---|---|
-| `make test` | everything CI runs (`.ci/run` calls it): lint, model tests, vector and table regeneration checks, unit testbenches, the board testbench on the CI cases and scenarios, the Ethernet and board cases, the four-state Icarus run, the block RAM model test, the planted-fault table and the synthesis of the whole design with its logic sites by unit (placement is outside CI, known issue 1); the last line is `N passed, M failed` |
+| `make test` | everything CI runs (`.ci/run` calls it): lint, model tests, vector and table regeneration checks, unit testbenches, the board testbench on the CI cases and scenarios, the Ethernet and board cases, the random-start run, the four-state Icarus run, the block RAM model test, the planted-fault table and the synthesis of the whole design with its logic sites by unit (placement is outside CI, known issue 1); the last line is `N passed, M failed` |
 | `make help` | every target with a line of help |
 | `make release-runs`, `make pack-ci` | seeds 1 to 4 of the whole design with the static placer and the floorplan, without any allow-fail option, all reported, then the pack; and one seed of the design without playback, spy and readout (outside CI; neither places today) |
 | `make model` | Murphi checks of the register handshake and of the register protocol's replay rule (outside CI, needs Debian's rumur) |
 | `make sim-eth`, `make sim-board` | Ethernet, register-bus and reset cases, and readout, playback, spy and holdover cases on the board testbench (in CI) |
+| `make sim-random-start` | the first frames after the power-on reset and events with a jet in every η row, from random flip-flop start values with four seeds (in CI) |
 | `make sim-long`, `make sim-coverage` | full-rate run of 200 events, and line coverage over every board run of CI (outside CI, about 20 min) |
 | `make sim-netlist`, `make sim-netlist-fault` | the board testbench on the synthesized netlist of a clean export, with a core reset requested over Ethernet, and the same with a planted LUT fault (outside CI, about 40 min) |
 | `make synth SMALL_RESET_GROUP=32` | synthesis with the synchronous resets of groups under 32 flip-flops in logic, an exploratory option (runs/placement_legalise) |
