@@ -4,12 +4,12 @@ CI_DIR = $(BUILD)/ci
 # nor packs it. The longest checks start first.
 CI_CHECKS := synth sim-build reset-crossing-check sim-ci mutation-check lane-test lint model-test cases-check \
   tables-check timing-test settings-test link-test results-test readout-test eth-test bus-test host-test \
-  playback-test clocking-test pinplan-check sim-eth sim-board sim-icarus memory-model-test doc-check
+  playback-test clocking-test pinplan-check sim-eth sim-board sim-random-start sim-icarus memory-model-test \
+  doc-check
 CI_JOBS ?= 6
 
-# sim-ci, sim-eth and sim-board share the board testbench, so they wait for its build rather than
-# build it three times at once
-ci-sim-ci ci-sim-eth ci-sim-board: ci-sim-build
+# the board runs share the board testbench, so they wait for its build rather than build it at once
+ci-sim-ci ci-sim-eth ci-sim-board ci-sim-random-start: ci-sim-build
 
 # the crossing check reads the netlist that the synthesis check writes
 ci-reset-crossing-check: ci-synth
