@@ -3,7 +3,7 @@
 SIM_BOARD_CASES := dr7_holdover playback spy dr12_accept_burst dr3_accept_offset readout_records core_reset_accepts \
   slot_change_accepts
 SIM_BOARD_RUNS := $(SIM_BUILD)/board
-SIM_BOARD_JOBS ?= 2
+SIM_BOARD_JOBS ?= 3
 SIM_BOARD_TIMEOUT ?= 900
 SIM_BOARD_ARGS ?=
 

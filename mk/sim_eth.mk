@@ -2,7 +2,7 @@
 # the links, whose first two events are compared; resets and settings changes wait until after them
 SIM_ETH_CASES := eth_arp eth_icmp eth_ignored eth_registers eth_retained eth_sequence eth_ppm_fast eth_ppm_slow \
   dr8_access_reset_core dr8_access_reset_lane_left dr8_access_reset_lane_right dr8_access_reset_phy_receive dr8_access_reset_ethernet \
-  reset_retained_write eth_register_map lane_reset_input_errors
+  reset_retained_write eth_register_map lane_reset_input_errors requested_core_reset
 SIM_ETH_VECTORS := long_random
 SIM_ETH_ARGS = +preamble_frames=$(SIM_PREAMBLE_FRAMES) +event_limit=2
 SIM_ETH_RUN := sim/tb/run_eth_case.sh
@@ -22,7 +22,7 @@ $(SIM_LOOPBACK_EXE): sim/tb/tb_line_pkg.sv sim/tb/rgmii_phy.sv sim/tb/rgmii_loop
 
 # every run goes ahead so that the report lists them all, and the target then fails on the first;
 # the cases run SIM_ETH_JOBS at a time, each one simulator process
-SIM_ETH_JOBS ?= 2
+SIM_ETH_JOBS ?= 4
 
 sim-eth: $(SIM_EXE) sim-eth-selftest ## Ethernet and register bus cases on the board, with DR-8 resets
 	@start=$$(date +%s); \

@@ -864,7 +864,8 @@ PPM = {"eth_ppm_fast": 100, "eth_ppm_slow": -100}
 # empty frames after the vector stream keep the links aligned while a long case reads them, and
 # +phy_early sends the first frame at the end of the power-on reset
 EXTRA_PLUSARGS = {"eth_register_map": ["+filler_frames=600"], "lane_reset_input_errors": ["+filler_frames=300"],
-                  "power_on_start": ["+phy_early"]}
+                  "power_on_start": ["+phy_early"],
+                  "requested_core_reset": ["+event_limit=20", "+scenario=requested_core_reset"]}
 
 def build(name, plant=None):
     script = eh.Script(name, SLOT)
