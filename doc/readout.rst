@@ -151,8 +151,9 @@ The accept counters are reset by ``timing_reset`` only, while the copy events th
 the counters' reset domain before it reaches an adder, so a core reset asserted in the cycle of an
 event changes a counter by 0 or 1 and never leaves it partly updated. The commit is taken from the
 register that moves the write pointer, so a record is either committed or counted as lost, never
-both and never neither. The L1A pulses come from the timing receiver and count in the cycle after
-the decode, because a record carries the own count of its accept. Every accept counter stops at
+both and never neither. An own accept comes from the core part of the timing unit and is registered
+in the same way, and a record carries the own count with its accept included, taken in the cycle
+before the count moves. The other L1A pulses come from the timing receiver and count at once. Every accept counter stops at
 0xFFFFFFFF.
 
 Test

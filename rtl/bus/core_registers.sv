@@ -249,9 +249,14 @@ module core_registers
   // the target waits SETTLE_EDGES edges with stable fields so that the pipeline holds it.
   logic [15:0] settings_word;
   logic [31:0] other_word, read_word;
+  logic        timing_address, other_timing, read_timing;
+
+  assign timing_address = access_address == 16'h0124 || (access_address >= 16'h0126 && access_address <= 16'h0129);
 
   always_ff @(posedge core_clock) begin
     settings_word <= settings_read_data;
+    other_timing <= timing_address;
+    read_timing <= other_timing && !settings_range;
     if (readout_range) other_word <= readout_access_read_data;
     else if (access_address[15:9] == 7'b0000100) other_word <= playback_access_read_data;
     else begin
@@ -278,6 +283,17 @@ module core_registers
     read_word <= settings_range ? {16'd0, settings_word} : other_word;
   end
 
-  assign access_read_data = read_word;
+  // The timing reset clears its counters at any point of a cycle and leaves the target running,
+  // so the sample in other_word can hold part of a clear. A read of one of them returns 0, the
+  // value after the reset, when the reset is seen on the edge after that sample.
+  logic timing_reset_seen;
+
+  /* verilator lint_off SYNCASYNCNET */
+  always_ff @(posedge core_clock or posedge core_power_on_reset)
+    if (core_power_on_reset) timing_reset_seen <= 1'b1;
+    else timing_reset_seen <= timing_reset;
+  /* verilator lint_on SYNCASYNCNET */
+
+  assign access_read_data = (read_timing && timing_reset_seen) ? 32'd0 : read_word;
 
 endmodule

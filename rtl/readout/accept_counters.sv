@@ -17,23 +17,25 @@ module accept_counters (
   output logic [31:0] accept_count,
   output logic [31:0] own_count,
   output logic [31:0] lost_count,
-  output logic [31:0] unmatched_count
+  output logic [31:0] unmatched_count,
+  // ACCEPT_OWN_COUNT with the own accept of the cycle before counted, for the record header
+  output logic [31:0] accept_number
 );
 
-  // The copy events come from flip-flops in the core reset, which can be asserted in any cycle.
-  // They are sampled here in the counters' own reset domain, so that a reset in the cycle of an
-  // event changes a counter by 0 or 1 and never leaves it partly updated. The L1A pulses come
-  // from the timing receiver, which the core reset does not reach, and count at once, because a
-  // record carries the own count of its accept. The commit is taken from the register that moves
-  // the pointer, so that a record counted as lost is never sent and a record sent is never lost.
-  logic lookup_lost_held, copy_start_held, copy_busy_held, copy_discard_held;
+  // The own accepts and the copy events come from flip-flops in the core reset, which can be
+  // asserted in any cycle. They are sampled here in the counters' own reset domain, so that a
+  // reset in the cycle of an event changes a counter by 0 or 1 and never leaves it partly
+  // updated. The other L1A pulses come from the timing receiver, which the core reset does not
+  // reach, and count at once. The commit is taken from the register that moves the pointer, so
+  // that a record counted as lost is never sent and a record sent is never lost.
+  logic own_held, lookup_lost_held, copy_start_held, copy_busy_held, copy_discard_held;
 
   always_ff @(posedge core_clock or posedge timing_reset)
     if (timing_reset)
-      {lookup_lost_held, copy_start_held, copy_busy_held, copy_discard_held} <= '0;
+      {own_held, lookup_lost_held, copy_start_held, copy_busy_held, copy_discard_held} <= '0;
     else
-      {lookup_lost_held, copy_start_held, copy_busy_held, copy_discard_held} <=
-        {lookup_lost, copy_start, copy_busy, copy_discard};
+      {own_held, lookup_lost_held, copy_start_held, copy_busy_held, copy_discard_held} <=
+        {l1a_own, lookup_lost, copy_start, copy_busy, copy_discard};
 
   // A copy cut by a core reset never reports its end: the copier falls idle with copies
   // still in flight. Two can be in flight while one is checked and the next has started.
@@ -66,6 +68,9 @@ module accept_counters (
   logic [32:0] lost_sum;
   assign lost_sum = {1'b0, lost_count} + 33'(lost_increment);
 
+  // a copy starts in the cycle after its own accept, before the count has moved
+  assign accept_number = (own_held && !(&own_count)) ? own_count + 32'd1 : own_count;
+
   always_ff @(posedge core_clock or posedge timing_reset)
     if (timing_reset) begin
       accept_count    <= '0;
@@ -76,7 +81,7 @@ module accept_counters (
       if (clear_held[0]) accept_count <= '0;
       else if (l1a_seen && !(&accept_count)) accept_count <= accept_count + 32'd1;
       if (clear_held[1]) own_count <= '0;
-      else if (l1a_own && !(&own_count)) own_count <= own_count + 32'd1;
+      else if (own_held && !(&own_count)) own_count <= accept_number;
       if (clear_held[2]) lost_count <= '0;
       else if (lost_sum[32]) lost_count <= '1;
       else lost_count <= lost_sum[31:0];

@@ -116,7 +116,7 @@ module readout_top #(
 
   // accept lookup and copy into the derandomizer
   logic         readout_enable;
-  logic [31:0]  accept_count, own_count, lost_count, unmatched_count;
+  logic [31:0]  accept_count, own_count, lost_count, unmatched_count, accept_number;
   logic [3:0]   accept_clear;
   logic         record_write;
   logic [9:0]   record_write_address;
@@ -131,7 +131,7 @@ module readout_top #(
     .l1a_own,
     .l1a_crossing,
     .readout_enable,
-    .accept_number(own_count),
+    .accept_number,
     .slot,
     .geographic_address,
     .eth_ready(eth_ready_core),
@@ -172,7 +172,8 @@ module readout_top #(
     .accept_count,
     .own_count,
     .lost_count,
-    .unmatched_count
+    .unmatched_count,
+    .accept_number
   );
 
   // Records flushed by an Ethernet reset are counted in the core. The count seen survives a

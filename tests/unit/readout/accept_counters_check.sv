@@ -5,7 +5,7 @@ module accept_counters_check (
   input logic copy_start, copy_busy, commit_held, copy_discard,
   input logic [3:0] clear
 );
-  logic [31:0] accept_count, own_count, lost_count, unmatched_count;
+  logic [31:0] accept_count, own_count, lost_count, unmatched_count, accept_number;
 
   accept_counters counters (.*);
 
