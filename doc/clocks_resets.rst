@@ -317,13 +317,19 @@ targets do, or the destination is put under the same reset.
 ``make reset-crossing-check`` finds every such crossing in the netlist of ``make synth``
 (``tools/reset_crossings.py``) and compares it with the table below. A crossing is named by the
 reset of its source (From), the reset of its destination (To) and the destination register, or the
-source line of its always block where synthesis renamed the register. A destination that the
-reset sets to a known value within 16 cycles while it is held, and a register without enable or
-feedback, are not crossings. Such a register carries a torn value for one cycle, so when two or
-more of its bits sample the reset's logic, the registers that it feeds are examined in turn. The
-power-on reset is left out, because no register holds anything from before it. Registers and
-memories that no reset of the table under `Resets`_ clears are not examined. Every crossing must
-match a row, and every pattern of a row must match a crossing.
+source line of its always block where synthesis renamed the register. A destination without a
+reset (To is ``none``) is named by its source file, or by its memory. A destination that the reset
+sets to a known value within 16 cycles while it is held is not a crossing, and the power-on reset
+is left out, because no register holds anything from before it.
+
+A register without enable or feedback holds what it samples for one cycle only, so it is no
+crossing. Each of its flip-flops that samples the reset's logic settles to one value, and the
+registers that it feeds are examined in turn. A destination register (the flip-flops of one always
+block with one enable) is a crossing when it reads the reset's cells through logic, or when its
+flip-flops together read two or more flip-flops of one such sampling register. A register that
+reads one bit of a sampling register, as each accept counter reads its own bit of the registered
+clears, takes a single sample. Every crossing must match a row, and every pattern of a row must
+match a crossing.
 
 ====================  ===================  ==========================================  ==================================================
 From                  To                   Registers                                   Why it is safe
@@ -335,9 +341,24 @@ timing_reset          core_reset           timing.bcr_seen, timing.event_cycle, 
                                                                                        before it runs again. In holdover the phase is
                                                                                        already dropped, and it masks every other signal
                                                                                        of the row.
-core_reset            timing_reset         event_counter.sv:*                          The clears come from register writes, and the core
-                                                                                       target executes nothing once the retained-write
-                                                                                       block is up, which is before every core reset.
+core_reset            timing_reset         accept_counters.sv:*                        The copies in flight are counted from single
+                                                                                       samples of the start, the commit, the discard and
+                                                                                       the busy level. Any mix of old and new samples in
+                                                                                       the cycle of a core reset leaves a count that the
+                                                                                       cut of the copy clears a cycle later into the lost
+                                                                                       accepts.
+core_reset            eth_reset            register_bus.sv:*                           A read of ``CLOCK_STATUS`` takes the bit phase
+                                                                                       measured and the bit shift through a plain bit
+                                                                                       synchronizer, as independent status levels. A
+                                                                                       read can show a mix of them whenever they change,
+                                                                                       with or without a reset, and the next read is
+                                                                                       whole.
+timing_reset          core_power_on_reset  handshake_target.sv:*                       A read of ``TIMING_ERRORS`` or an accept counter
+                                                                                       whose sample can hold part of a timing reset's
+                                                                                       clear returns 0, the value after the reset. The
+                                                                                       reset is sampled once in the core power-on domain
+                                                                                       on the edge after the counter was read, before the
+                                                                                       result is loaded.
 core_reset            core_power_on_reset  settings.sv:*,                              Bank ages, the copy and the bank switch change only
                                            core_register_block.settings_block.*,       while the retained-write block is down, which it
                                            handshake_target.sv:*                       is before every core reset. The thresholds are
@@ -367,9 +388,53 @@ divider_right_reset   output_reset         output_lane.sv:*, outputs.lane_side.*
                                                                                        with it the output reset, is already asserted.
 ====================  ===================  ==========================================  ==================================================
 
-A register or memory without a reset has no value that the check can hold against a reset. The RGMII receive FIFO pointers and write stage, the derandomizer and event
-ring of the readout and the playback memory are meant to keep their contents across a reset, and
-they are not covered by the check.
+Registers without a reset not yet argued
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The check finds the crossings into registers and memories without a reset as well, but no reason
+has yet been given for the groups below, so the check lists them as not argued rather than
+failing on them. They contain the RGMII receive FIFO and its write stage, the derandomizer and the
+event ring of the readout and the playback memory, which are meant to keep their contents across
+a reset. A pattern here that matches no crossing fails, like one of the table above. The cell
+counts are those of the netlist of ``make synth``, where a flip-flop, a LUT RAM and a block RAM
+each count as one cell.
+
+====================  ========================================================================  ======
+From                  Registers                                                                 Cells
+====================  ========================================================================  ======
+core_reset            accept_copy.sv, core.image.g_far[*].g_copy.far[*],                        12,796
+                      core.image.row_cyclic_eta, core.image.stage_eta[*],
+                      core.image.stage_settings[*], core.image.stage_towers[*],
+                      core.lanes[*].jet_lane.calibration_memory,
+                      core.lanes[*].jet_lane.jet.strip[*],
+                      core.lanes[*].jet_lane.scale_memory,
+                      core.lanes[*].jet_lane.seed.g_cyclic.cyclic_table,
+                      core.lanes[*].jet_lane.seed.row_max_line[*],
+                      core.lanes[*].jet_lane.seed.seed_line[*],
+                      core.lanes[*].jet_lane.window[*], event_image.sv, event_ring.sv,
+                      g_playback.playback_spy.result_memory,
+                      g_playback.playback_spy.spy.link1_buffer[*],
+                      g_playback.playback_spy.spy_memory.g_bank[*].g_column[*].memory,
+                      g_readout.readout.derandomizer.g_bank[*].memory,
+                      g_readout.readout.ring.results.g_bank[*].memory,
+                      g_readout.readout.ring.tag_crossing[*],
+                      g_readout.readout.ring.towers.g_bank[*].memory, jet_lane.sv,
+                      lane_jet.sv, lane_seed.sv, output_lane.sv, outputs.buffer.entries,
+                      playback_source.sv, row_memory.sv, spy_capture.sv
+timing_reset          accept_copy.sv                                                            32
+lane_left_reset       lane_left_registers.counter_type[*].counts, link_capture.sv,              1,280
+                      link_receiver.sv, links[*].receiver.datapath.fifo.memory
+lane_right_reset      lane_right_registers.counter_type[*].counts, link_capture.sv,             1,280
+                      link_receiver.sv, links[*].receiver.datapath.fifo.memory
+eth_reset             ethernet.arbiter.buffer, ethernet.filter.buffer_ip,                       315
+                      ethernet.filter.buffer_length, ethernet.filter.buffer_mac,
+                      ethernet.filter.buffer_port, ethernet.filter.request_memory,
+                      ethernet.icmp.packet,
+                      g_playback.playback_spy.playback_memory.g_bank[*].g_column[*].memory,
+                      protocol.response_memory, record_sender.sv
+phy_receive_reset     ethernet.receive.fifo.memory, rgmii_receive.sv                            12
+====================  ========================================================================  ======
+
 
 The phase is dropped while ``holdover`` or ``!right_clocks_ready`` is seen in the core, both
 through two flip-flops, so a phase taken on the holdover clock is never used after the switch back.

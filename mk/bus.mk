@@ -14,8 +14,21 @@ bus-lint: ## lint the register protocol and register bus RTL with Verilator -Wal
 	yosys -q -p "read_slang $(BUS_SOURCES) --top register_bus --top register_protocol --top core_registers \
 	  --top lane_registers --top phy_receive_registers; hierarchy -check"
 
+# An ideal reset in simulation reaches every flip-flop at once, so no bench can tear a result.
+# The target is synthesized alone instead, at both settle settings, and no register that loads
+# a result may see the domain reset except through a flip-flop that samples it.
+.PHONY: bus-target-crossings
+bus-target-crossings:
+	@mkdir -p $(BUS_BUILD)
+	for edges in 0 2; do \
+	  yosys -q -p "read_slang rtl/bus/handshake_target.sv -G SETTLE_EDGES=$$edges --top handshake_target; \
+	    synth_ecp5 -nowidelut -top handshake_target -json $(BUS_BUILD)/target_$$edges.json" || exit 1; \
+	  $(PYTHON) tools/reset_crossings.py $(BUS_BUILD)/target_$$edges.json --module handshake_target \
+	    --resets reset,power_on_reset --list || exit 1; \
+	done
+
 # the bench passes only when its log carries its own PASS line
-bus-test: bus-lint ## register protocol and bus against fake request source, transmitter and domains (Verilator)
+bus-test: bus-lint bus-target-crossings ## register protocol and bus against fake request source, transmitter and domains (Verilator)
 	@mkdir -p $(BUS_BUILD)
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module bus_tb -Mdir $(BUS_BUILD)/verilator \
 	  -Itests/unit/bus -o bus_tb $(BUS_SOURCES) tests/unit/bus/bus_tb.sv > $(BUS_BUILD)/verilator.build.log 2>&1 \

@@ -8,21 +8,24 @@ the event resets (their set/reset is driven active) and those it settles (they r
 while it is held). Storage is every flip-flop, RAM write port, DSP input register, DDR register
 and delay line.
 
-The cells that the event resets change at an arbitrary point of a cycle. A cell that the event
-does not reset and whose data, enable or set/reset depends on them through logic can take part of
-an update. If it is retaining (clock enable, feedback from its own output or a memory) and the
-event does not settle it, the torn value outlives the reset and the cell is a crossing. A
-register without enable or feedback that samples such logic holds its value for one cycle only, so
-it is no crossing, but when two or more of its bits sample the logic, its cells count as changing
-with the event and the registers that they feed are examined in turn. A single sampling flip-flop
-settles to one value and is the usual way to take an event across (registered once). The power-on
-event is left out, because no register holds anything from before it.
+The cells that the event resets change at an arbitrary point of a cycle. A register without
+enable or feedback that samples them holds its value for one cycle only, so it is no crossing, but
+each of its flip-flops becomes a token of that sampling register, and tokens pass through further
+registers without enable or feedback. A destination register (the cells of one register name with
+one enable) that is retaining (clock enable, feedback from its own output or a memory) and that
+the event does not settle is a crossing when its cells together read a reset cell through logic,
+or two different tokens of one sampling register, because the torn value outlives the reset. A
+register that reads a single token takes one sample, the usual way to take an event across. This
+holds for registers and memories without a reset too. The power-on event is left out, because no
+register holds anything from before it.
 
-A crossing is named by its destination register, the event (the first reset of the plan's Resets
-table that it asserts) and the destination's own reset. The rows of the table under TABLE_TITLE
-in the clocks and resets plan give From, To, destination patterns (only * is a wildcard) and a
-reason. Every crossing must match a row, every pattern must match a crossing, and From and To must
-agree. A missing input, an unknown cell type, an unknown reset or an unparsed row fails.
+A crossing is named by its destination register (by its source file when it has no reset), the event
+(the first reset of the plan's Resets table that it asserts) and the destination's own reset. The
+rows of the table under TABLE_TITLE in the clocks and resets plan give From, To, destination
+patterns (only * is a wildcard) and a reason. Every crossing must match a row, every pattern must
+match a crossing, and From and To must agree. Groups without a reset listed under OPEN_TITLE are
+reported as not argued instead, and each of their patterns must match too. A missing input, an
+unknown cell type, an unknown reset or an unparsed row fails.
 """
 import argparse
 import collections
@@ -31,6 +34,7 @@ import re
 import sys
 
 TABLE_TITLE = "Reset-domain crossings"
+OPEN_TITLE = "Registers without a reset not yet argued"
 RESET_TABLE_TITLE = "Resets"
 SETTLE_CYCLES = 16
 EXAMPLES = 3
@@ -167,6 +171,32 @@ class Netlist:
         return found
 
 
+# What a net shows of an event: nothing (None), a torn value (TORN), or a map from each sampling
+# register whose cells it reads to the one cell it reads, with PRIMARY as a key when it reads a
+# cell that the event resets.
+PRIMARY = ""
+TORN = "torn"
+
+
+def merge(values):
+    """What a cone of nets shows: two cells of one sampling register give a torn value."""
+    result = None
+    for value in values:
+        if value is None or value is result:
+            continue
+        if value is TORN or result is TORN:
+            return TORN
+        if result is None:
+            result = value
+            continue
+        combined = dict(result)
+        for group, cell in value.items():
+            if combined.setdefault(group, cell) != cell:
+                return TORN
+        result = combined
+    return result
+
+
 GENERATED = re.compile(r"_(TRELLIS_FF|LUT4|CCU2C|PFUMX|L6MUX21|TRELLIS_DPR16X4|DP16KD)_")
 
 
@@ -190,9 +220,20 @@ class Design:
         self.netlist = netlist
         self.flip_flops = {n: c for n, c in netlist.cells.items() if c["type"] == "TRELLIS_FF"}
         self.storage = {n: c for n, c in netlist.cells.items() if c["type"] == "TRELLIS_FF" or c["type"] in STORAGE}
+        self.registers = self.hdl_registers()
         self.copies = {}
         self.inputs = {name: self.storage_inputs(name, cell) for name, cell in self.storage.items()}
         self.retaining = {name: self.is_retaining(name, cell) for name, cell in self.storage.items()}
+
+    def hdl_registers(self) -> dict:
+        """Cells that are loaded together: a register name and, for a flip-flop, its enable net.
+        Registers that synthesis merged under one source line but that load on their own
+        enables stay apart."""
+        result = {}
+        for name, cell in self.storage.items():
+            enable = self.netlist.bit(name, "CE") if cell["type"] == "TRELLIS_FF" and self.uses_enable(name, cell) else None
+            result[name] = (register_name(name, cell), enable)
+        return result
 
     @staticmethod
     def parameter(cell: dict, name: str, default: str) -> str:
@@ -411,16 +452,25 @@ def read_table(document: str, title: str):
 def main() -> int:
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist")
-    parser.add_argument("document", help="clocks and resets plan")
+    parser.add_argument("document", nargs="?", help="clocks and resets plan; without it no crossing is allowed")
     parser.add_argument("--module", default="jet_board_top")
     parser.add_argument("--power-on", default="power_on_reset", help="net of the power-on reset")
     parser.add_argument("--list", action="store_true", help="print every crossing with its sources")
     parser.add_argument("--omit", default=None, help="drop this pattern from the plan (a planted fault)")
+    parser.add_argument("--resets", default=None, help="reset nets, comma separated, in place of the plan")
     arguments = parser.parse_args()
 
-    reset_names = [row[0] for row in read_table(arguments.document, RESET_TABLE_TITLE)
-                   if re.fullmatch(r"[a-z_][a-z0-9_]*", row[0])]
-    listed = read_table(arguments.document, TABLE_TITLE)
+    if arguments.document:
+        reset_names = [row[0] for row in read_table(arguments.document, RESET_TABLE_TITLE)
+                       if re.fullmatch(r"[a-z_][a-z0-9_]*", row[0])]
+        listed = read_table(arguments.document, TABLE_TITLE)
+        unargued = [(row[0], [p for p in re.split(r"[,\s]+", row[1]) if p and p != arguments.omit])
+                    for row in read_table(arguments.document, OPEN_TITLE)]
+    elif arguments.resets:
+        reset_names = [name for name in arguments.resets.split(",") if name]
+        listed, unargued = [], []
+    else:
+        fail("neither a plan nor --resets given")
 
     netlist = Netlist(arguments.netlist, arguments.module)
     design = Design(netlist)
@@ -471,62 +521,89 @@ def main() -> int:
                 stack.append(netlist.bit(source[0], "LSR"))
         return "+".join(sorted(found)) if found else "none"
 
+    def unit_of(name):
+        """Group of a destination without a reset: its source file, or its register."""
+        cell = design.storage[name]
+        for source in cell.get("attributes", {}).get("src", "").split("|"):
+            match = re.fullmatch(r"(?:.*/)?rtl/[^|]*?([^/]+\.sv):\d+.*", source)
+            if match:
+                return match.group(1)
+        return re.sub(r"\[\d+\]", "[*]", register_name(name, cell))
+
     crossings = {}
-    unreset = {}
     examples = {}
     for event_name, reset, settled in events:
-        # cells that change with the event, and the registers that sample them as a group
-        changing = set(reset)
-        examined = set()
+        # What a cell shows of the event: PRIMARY for a cell that the event resets, since it
+        # changes at any point of a cycle, or a map from sampling register to sampling cell. A
+        # cone that reaches the event's cells directly, or two cells of one sampling register,
+        # carries a torn value (TORN).
+        shown = {name: {PRIMARY: True} for name in reset}
+        findings = {}
         while True:
-            masks = {}
+            cones = {}
 
-            def reaches(bit):
+            def cone(bit):
                 stack = [bit]
                 while stack:
                     current = stack[-1]
-                    if current in masks:
+                    if current in cones:
                         stack.pop()
                         continue
                     inputs = netlist.inputs_of(current)
                     if inputs is None:
                         source = netlist.driver.get(current) if isinstance(current, int) else None
-                        masks[current] = source is not None and source[0] in changing
+                        cones[current] = shown.get(source[0]) if source is not None else None
                         stack.pop()
                         continue
-                    pending = [i for i in inputs if i not in masks]
+                    pending = [i for i in inputs if i not in cones]
                     if pending:
                         stack.extend(pending)
                         continue
-                    masks[current] = any(masks[i] for i in inputs)
+                    cones[current] = merge(cones[i] for i in inputs)
                     stack.pop()
-                return masks[bit]
+                return cones[bit]
 
-            sampling = collections.defaultdict(list)
+            # each destination register, seen as a whole
+            seen_by = {}
             for name in design.storage:
-                if name in reset or name in examined:
-                    continue
-                if any(reaches(bit) for bit in design.inputs[name]):
-                    examined.add(name)
-                    sampling[register_name(name, design.storage[name])].append(name)
-            if not sampling:
-                break
+                if name not in reset:
+                    seen = merge(cone(bit) for bit in design.inputs[name])
+                    if seen is not None:
+                        seen_by[name] = seen
+            whole = collections.defaultdict(list)
+            for name, seen in seen_by.items():
+                whole[design.registers[name]].append(seen)
+            whole = {register: merge(values) for register, values in whole.items()}
+
             grew = False
-            for group, names in sampling.items():
-                for name in names:
-                    if design.retaining[name] and name not in settled and own_reset(name) == "none":
-                        unreset.setdefault((group, event_name), set()).add(name)
-                    elif design.retaining[name] and name not in settled:
-                        crossings.setdefault((group, event_name), set()).add(name)
-                        if arguments.list and (group, event_name) not in examples:
-                            sources = netlist.source_cells(design.inputs[name]) & changing
-                            examples[(group, event_name)] = sorted(
-                                {register_name(c, netlist.cells[c]) for c in sources})[:EXAMPLES]
-                    elif len(names) > 1:
-                        changing.add(name)
-                        grew = True
+            for name, seen in seen_by.items():
+                if design.retaining[name]:
+                    together = whole[design.registers[name]]
+                    if name not in settled and (together is TORN or PRIMARY in together):
+                        findings[name] = together
+                    continue
+                # A register without enable or feedback holds what it samples for one cycle. A
+                # sampled cell of the event becomes a token of its register, and tokens pass on.
+                if seen is TORN:
+                    value = TORN
+                else:
+                    value = {group: cell for group, cell in seen.items() if group != PRIMARY}
+                    if PRIMARY in seen:
+                        value = merge([value, {design.registers[name]: name}])
+                if shown.get(name) != value:
+                    shown[name] = value
+                    grew = True
             if not grew:
                 break
+
+        for name in findings:
+            to = own_reset(name)
+            group = register_name(name, design.storage[name]) if to != "none" else unit_of(name)
+            crossings.setdefault((group, event_name), set()).add(name)
+            if arguments.list and (group, event_name) not in examples:
+                sources = netlist.source_cells(design.inputs[name]) & set(shown)
+                examples[(group, event_name)] = sorted(
+                    {register_name(c, netlist.cells[c]) for c in sources})[:EXAMPLES]
 
     # compare with the plan
     rows = []
@@ -537,11 +614,19 @@ def main() -> int:
         rows.append((row[0], row[1], patterns, row[3]))
     used = set()
     problems = []
+    open_used = set()
+    open_lines = []
     for (group, event_name), names in sorted(crossings.items()):
         to = own_reset(next(iter(names)))
+        waiting = [(r, p) for r, (source, patterns) in enumerate(unargued) for p in patterns
+                   if source == event_name and glob_match(p, group)]
+        if to == "none" and waiting:
+            open_used.update(waiting)
+            open_lines.append(f"not argued: {group} ({len(names)} cells, none) from {event_name}")
+            continue
         matches = [(r, p) for r, row in enumerate(rows) for p in row[2]
                    if row[0] == event_name and glob_match(p, group)]
-        line = f"{group} ({len(names)} bits, {to}) from {event_name}"
+        line = f"{group} ({len(names)} cells, {to}) from {event_name}"
         if arguments.list:
             print(line + "  <- " + ", ".join(examples.get((group, event_name), [])))
         if not matches:
@@ -555,14 +640,19 @@ def main() -> int:
         for p in row[2]:
             if (r, p) not in used:
                 problems.append(f"listed crossing no longer found: {p} from {row[0]}")
+    for r, (source, patterns) in enumerate(unargued):
+        for p in patterns:
+            if (r, p) not in open_used:
+                problems.append(f"unargued pattern no longer found: {p} from {source}")
+    for line in open_lines:
+        print(line)
     for problem in problems:
         print(f"FAIL: {problem}")
-    if arguments.list:
-        for (group, event_name), names in sorted(unreset.items()):
-            print(f"not examined: {group} ({len(names)} bits, none) from {event_name}")
-    print(f"reset-domain crossings: {len(crossings)} found, {sum(len(r[2]) for r in rows)} patterns listed, "
-          f"{len(problems)} problems; {sum(len(n) for n in unreset.values())} bits of "
-          f"{len(unreset)} registers and memories without a reset not examined")
+    unreset = [names for (group, event_name), names in crossings.items() if own_reset(next(iter(names))) == "none"]
+    open_cells = sum(int(re.search(r"\((\d+) cells", line).group(1)) for line in open_lines)
+    print(f"reset-domain crossings: {len(crossings)} found ({len(unreset)} of them into "
+          f"{sum(len(n) for n in unreset)} cells without a reset), {sum(len(r[2]) for r in rows)} patterns listed, "
+          f"{len(problems)} problems; {len(open_lines)} groups of {open_cells} cells without a reset not yet argued")
     return 1 if problems else 0
 
 
