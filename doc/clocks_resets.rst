@@ -335,7 +335,7 @@ match a crossing.
 From                  To                   Registers                                   Why it is safe
 ====================  ===================  ==========================================  ==================================================
 timing_reset          core_reset           timing.bcr_seen, timing.event_cycle,        The timing reset asserts only at power-on, when the
-                                           timing.event_cycle_next, timing.slot,       core is reset too, or when PLL_R loses lock. While
+                                           timing.slot,                                core is reset too, or when PLL_R loses lock. While
                                            timing.orbit_error_count,                   PLL_R drives the core clock, a lock loss starts the
                                            timing_unit.sv:*                            clock sequence, which holds the core in reset
                                                                                        before it runs again. In holdover the phase is
