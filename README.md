@@ -96,7 +96,7 @@ CI run named in the last row.
 | Board cases: records, DR-3, DR-12 burst, spy, playback (32 events loaded over Ethernet), DR-7 and DR-11 holdover, accepts through a core reset | pass, 7 of 7; DR-12 sustains 68.38 kHz (known issue 9) | `make sim-board` |
 | No unknown control output after reset (Icarus) | pass | `make sim-icarus` |
 | Line coverage of the RTL over every board run of CI (43 runs) | 97.0 % (4,058 of 4,184 lines) against 90 % required | `make sim-coverage` on 0e74ba1 |
-| Netlist smoke test: the board testbench on the whole design's netlist | pass, 32 frames bit-exact at 96 crossings with a core reset requested over Ethernet; a planted LUT fault fails 11 frames | `make sim-netlist` on 9708e33 (runs/netlist_smoke) |
+| Netlist smoke test: the board testbench on the whole design's netlist | pass, 32 frames bit-exact at 96 crossings at slot 5 with a core reset requested over Ethernet (5fd0e9a); a planted LUT fault fails 11 frames (9708e33) | `make sim-netlist` (runs/netlist_smoke) |
 | Register handshake and replay rule model checks | pass, 171,856 and 428,982 states, 11 and 8 planted faults caught | `make model` (runs/model_check, runs/model_replay) |
 | Planted faults (tests/mutations.tsv) | 11 active rows, all caught (row 14, the zero-row rewrite of the lanes, caught with random block RAM contents); row 8 equivalent, rows 1 and 6 retired | `make mutation-check` |
 | Pins: every port has its ball and I/O standard, checked against the Trellis database | pass | `make pinplan-check` |
@@ -178,12 +178,11 @@ Missed targets, failing tests and parts not yet built, each with its reason.
     at the top level, because a reset lasts at least 1 µs.
 11. The replay rule does not cover a power-on reset of the board: a request repeated across it can
     execute twice. Only one host may send sequenced requests.
-12. The netlist smoke test (`make sim-netlist`, 9708e33) runs one case on the whole design,
-    long_random with a core reset written to `RESET_CONTROL` over Ethernet, but does not exercise
-    the playback, spy and readout memories, which are compared with their netlists only in
-    `make memory-model-test`. The forced reset and relock scenarios cannot run on the netlist. The
-    netlist smoke test has not been run since the output path's schedule-move mend, which moved
-    the case from slot 0 to slot 5.
+12. The netlist smoke test (`make sim-netlist`, 5fd0e9a) runs one case on the whole design,
+    long_random at slot 5 with a core reset written to `RESET_CONTROL` over Ethernet, but does not
+    exercise the playback, spy and readout memories, which are compared with their netlists only
+    in `make memory-model-test`. The forced reset and relock scenarios cannot run on the netlist.
+    The planted-fault run was last made on 9708e33, and neither run on the changes after 5fd0e9a.
 13. The DP16KD bit layout of every mode follows Yosys's mapping and the project's model, and no
     copy of the device's memory documentation was at hand to cite for it. For the 36-bit read of
     the 16 event ring memories Yosys takes the lower half from DOA where nextpnr's lowering of

@@ -146,6 +146,7 @@ sim-netlist-fault: the planted fault was caught
 
 | Run | Export | Synthesis | Verilator build | Simulation | Result |
 |---|---|---|---|---|---|
+| `sim-netlist` | 5fd0e9a (slot 5) | 374 s | 1,742 s | 57.6 s | 32 passed, 0 failed, Ethernet checks 9 of 9 |
 | `sim-netlist-fault` | 9708e33 | | 1,498 s | 55.9 s | 17 passed, 11 failed, fault caught |
 | `sim-netlist` | 9708e33 | 847 s | 1,392 s | 79.2 s | 32 passed, 0 failed, Ethernet checks 9 of 9 |
 | trial build | 1283254 (working tree) | 850 s | 2,560 s | 93.5 s | 32 passed, 0 failed, Ethernet checks 9 of 9 |
@@ -160,9 +161,10 @@ working tree, before the flow was committed, to find the missing models early.
 The `requested_core_reset` scenario was first run at the Ethernet cases' slot 5, and on RTL the
 first event after the new crossing reset then came back as an error frame (symbol 1 a K28.5).
 The forced core reset of `sim-ci` fails the same way with `+geographic_slot=5`, where the event
-lies 5 crossings after the crossing reset instead of 36. The case now runs at slot 0, the slot of
-`long_random`, as `sim-ci` does. Whether the board or the testbench's choice of the first
-compared event is wrong at slot 5 was not settled.
+lies 5 crossings after the crossing reset instead of 36. The run of 5fd0e9a is at slot 5 again,
+after the output path was mended to complete the frame in progress at a crossing reset that moves
+the schedule (runs of 9708e33 and before were at slot 0), and with the 36-bit reads of the event
+ring moved whole into the block RAM output registers (both REGMODE settings at OUTREG).
 
 ## Not covered
 
