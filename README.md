@@ -203,3 +203,34 @@ Missed targets, failing tests and parts not yet built, each with its reason.
     decode table against 380 targeted (400 in the estimates), down from 665 (runs/link_area). The
     phase controller is the largest part left. The 16 DP16KD of the decode tables are not in the
     architecture's resource table.
+17. The schedule moves (`make sim-moves`, part of `sim-ci`) cover the first BCR, a BCR with an
+    orbit error and a BCR that applies `INPUT_DELAY`, landing at k = 99, 87, 63, 54, 45 and 6 of
+    the new schedule, at one bit phase. `INPUT_DELAY` is forced inside the board rather than written
+    over Ethernet, and moves by `BCR_OFFSET`, by `SLOT_OVERRIDE` and around holdover are not run. That
+    a frame of the new schedule starting 140 core cycles or more after the BCR's crossing is always
+    sent comes from analysis and is checked only at k = 45 and 6. A schedule error in the two cycles
+    of a move is not counted, the core's own event-valid flag does not see a move (only the framer's
+    flags do), the completed-frame check assumes that the undefined frame never holds two K28.5 in a
+    row, and the output path's unit testbench still excuses the whole jump window.
+18. A change of the slot in use is checked on the board only with writes far from a BCR, and no
+    record with the new slot is produced there, because the test links keep the old slot's
+    crossings; `BCR_OFFSET` writes and writes within 15 cycles of a BCR are checked in the timing
+    unit's testbench only.
+19. The readout drop counts rest on the register bus holding its access fields a cycle before the
+    strobe, and on at most one own accept per crossing. The zero-margin hand-over between a copy
+    and the check of the one before is checked only by the bounded proof of 32 cycles (two copies,
+    no saturated count). No board case runs the first drop case of the readout tests with a
+    running sender.
+20. The random-start runs (`make sim-random-start`) start about 90 flip-flops of the reset tree
+    deasserted from the testbench, by a list of hierarchical paths kept by hand, because in
+    simulation a reset flip-flop that starts asserted gives the resets behind it no edge, which the
+    device does not do. A renamed or added reset copy needs that list updated. They run on the RTL
+    only, 4 seeds in CI (24 were run once), on one case, and no case commits new tables after a
+    random start.
+21. The reset-domain crossing check names a register by its name and enable, so flip-flops of one
+    always block without an enable are merged, and two separate single samples of one event that
+    meet in one register are not found. Its listed rows rest on reasons it cannot verify, some of
+    them on asynchronous reset paths that nextpnr does not time (the Ethernet reset row, the core
+    registers' read gate after a timing reset). A `CLOCK_STATUS` read can show a mixed bit shift.
+22. The line coverage table of the verification manual and its README figure come from 0e74ba1,
+    before the changes of this release.
