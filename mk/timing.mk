@@ -6,12 +6,15 @@ $(TIMING_TEST_DIR)/obj/timing_unit_tb: rtl/common/board_pkg.sv rtl/core/timing_r
 	  -Mdir $(TIMING_TEST_DIR)/obj -CFLAGS -O1 -o timing_unit_tb $^ > $(TIMING_TEST_DIR)/build.log
 
 .PHONY: timing-test
-timing-test: $(TIMING_TEST_DIR)/obj/timing_unit_tb ## timing unit test: crossing counter, event cycle, own accepts, slot delay, reset phases, settings applied at a crossing reset
+timing-test: $(TIMING_TEST_DIR)/obj/timing_unit_tb ## timing unit test: crossing counter, event cycle, own accepts, slot delay, reset phases, settings applied at a crossing reset, accept offset writes
 	set -o pipefail; for delay in 0 1 2; do for phase in 0 1 2; do \
 	  $< +slot_delay=$$delay +release_phase=$$phase +seed=$$((delay * 3 + phase + 1)) | grep -E 'passed|Error|Fatal' | sed "s/^/slot delay $$delay, release phase $$phase: /" \
 	  || exit 1; done; done
 	set -o pipefail; for delay in 0 1 2; do \
 	  $< +settings +slot_delay=$$delay +seed=$$((delay + 10)) | grep -E 'passed|Error|Fatal' | sed "s/^/slot delay $$delay, settings: /" \
+	  || exit 1; done
+	set -o pipefail; for delay in 0 1 2; do \
+	  $< +offset +slot_delay=$$delay +seed=$$((delay + 20)) | grep -E 'passed|Error|Fatal|L1A|accept' | sed "s/^/slot delay $$delay, offset writes: /" \
 	  || exit 1; done
 
 SETTINGS_TEST_DIR := $(BUILD)/settings_test

@@ -25,6 +25,7 @@ module timing_unit_tb;
 
   logic [5:0] l1a_slot;
   logic [11:0] bcr_offset = 12'd0;
+  logic [11:0] accept_offset = 12'd400;
   logic [6:0] input_delay = 7'd0;
   logic slot_override_enable = 1'b0;
   logic [5:0] slot_override = 6'd0;
@@ -35,12 +36,14 @@ module timing_unit_tb;
   int release_phase = 0;
   int seed = 1;
   bit settings_mode = 1'b0;
+  bit offset_mode = 1'b0;
 
   initial begin
     void'($value$plusargs("slot_delay=%d", slot_delay));
     void'($value$plusargs("release_phase=%d", release_phase));
     void'($value$plusargs("seed=%d", seed));
     settings_mode = $test$plusargs("settings");
+    offset_mode = $test$plusargs("offset");
   end
 
   always #(CORE_PERIOD / 2) core_clock = ~core_clock;
@@ -72,7 +75,7 @@ module timing_unit_tb;
     .core_clock(core_clock), .timing_reset(timing_reset), .core_reset(core_reset),
     .timing_sample(timing_sample), .holdover(1'b0), .clocks_ready(clocks_ready),
     .crossing_reference_sample(reference), .geographic_address(geographic_address),
-    .sample_edge_rising(1'b0), .slot_delay(2'(slot_delay)), .bcr_offset(bcr_offset), .accept_offset(12'd400),
+    .sample_edge_rising(1'b0), .slot_delay(2'(slot_delay)), .bcr_offset(bcr_offset), .accept_offset(accept_offset),
     .input_delay(input_delay), .slot_override_enable(slot_override_enable), .slot_override(slot_override),
     .event_cycle(event_cycle), .crossing(crossing), .sub_crossing(sub_crossing), .slot(slot),
     .timing_valid(timing_valid), .frame_marker(frame_marker), .l1a_own(l1a_own),
@@ -110,11 +113,12 @@ module timing_unit_tb;
       timing_line = send_marker;
       #CORE_PERIOD;
       timing_line = (crossing_index >= bcr_at && (crossing_index - bcr_at) % ORBIT == 0)
-                    || (crossing_index == bcr_in_reset && !settings_mode);
+                    || (crossing_index == bcr_in_reset && !settings_mode && !offset_mode);
       #CORE_PERIOD;
-      if (settings_mode) begin
+      if (settings_mode || offset_mode) begin
         timing_line = crossing_index > bcr_at + 3 && !accepts_stopped;
-        if (timing_line) expect_accept(crossing_index);
+        if (timing_line && settings_mode) expect_accept(crossing_index);
+        if (timing_line && offset_mode) l1a_sent.push_back(crossing_index);
       end else begin
         timing_line = is_l1a(crossing_index);
       end
@@ -126,7 +130,7 @@ module timing_unit_tb;
   // expected crossing number at each crossing edge once a crossing reset has been taken
   always @(posedge core_clock) begin
     #1;
-    if (timing_valid && sub_crossing == 2'd0 && $time > CORE_PERIOD && !settings_mode) begin
+    if (timing_valid && sub_crossing == 2'd0 && $time > CORE_PERIOD && !settings_mode && !offset_mode) begin
       int expected;
       int own_phase;
       // the generator's count lags the crossing edge by the slot delay
@@ -152,7 +156,7 @@ module timing_unit_tb;
     if (l1a_seen) seen++;
     if (l1a_unmatched) unmatched++;
     if (marker_error) marker_errors++;
-    if (l1a_own && !settings_mode) begin
+    if (l1a_own && !settings_mode && !offset_mode) begin
       own++;
       checks++;
       if (l1a_crossing != 12'd41) begin
@@ -309,6 +313,150 @@ module timing_unit_tb;
     expect_count("reference errors", int'(reference_errors), 0);
   endtask
 
+  // ACCEPT_OFFSET written while an L1A arrives in every crossing. An L1A decoded at least
+  // OFFSET_APPLY_CYCLES after the offset changes uses the new value, provided the value then stands
+  // for OFFSET_HOLD_CYCLES, and every L1A takes its own test and its crossing number from one value.
+  localparam int OFFSET_APPLY_CYCLES = 10;
+  localparam int OFFSET_HOLD_CYCLES = 9;
+
+  typedef struct {
+    longint landed;
+    int value;
+  } offset_write_t;
+
+  offset_write_t offset_writes [$];
+  int l1a_sent [$];
+  longint first_decode = -1;
+  int first_decode_index = 0;
+  int offset_own = 0;
+
+  function automatic int offset_in_force(input longint decode_edge);
+    int result;
+    result = 400;
+    foreach (offset_writes[i])
+      if (offset_writes[i].landed <= decode_edge - OFFSET_APPLY_CYCLES
+          && (i == offset_writes.size() - 1
+              || offset_writes[i + 1].landed >= offset_writes[i].landed + OFFSET_HOLD_CYCLES))
+        result = offset_writes[i].value;
+    return result;
+  endfunction
+
+  function automatic bit own_under(input int number, input int offset);
+    return ((number - offset - ADDRESS_SLOT + 36 * 200) % 36) == 0;
+  endfunction
+
+  function automatic int accepted_under(input int number, input int offset);
+    return (number - offset + ORBIT) % ORBIT;
+  endfunction
+
+  // the L1A decoded at the edge before l1a_seen, and l1a_own of the same L1A in the same cycle
+  always @(posedge core_clock) begin
+    #1;
+    if (offset_mode && l1a_seen) begin
+      int index, number, offset, matching;
+      bit own_expected;
+      longint decode_edge;
+      decode_edge = cycle - 1;
+      checks++;
+      if (l1a_sent.size() == 0) begin
+        failures++;
+        $display("L1A seen at cycle %0d, none sent", cycle);
+      end else begin
+        index = l1a_sent.pop_front();
+        if (first_decode < 0) begin
+          first_decode = decode_edge;
+          first_decode_index = index;
+        end
+        number = (index - bcr_at) % ORBIT;
+        offset = offset_in_force(decode_edge);
+        own_expected = own_under(number, offset);
+        if (own_expected) offset_own++;
+        if (l1a_own != own_expected || (own_expected && (l1a_crossing != 12'(accepted_under(number, offset))
+                                                         || l1a_slot != 6'(ADDRESS_SLOT)))) begin
+          failures++;
+          // the value, if any, that both the own test and the crossing number agree with
+          matching = -1;
+          foreach (offset_writes[i])
+            if (l1a_own == own_under(number, offset_writes[i].value)
+                && (!l1a_own || l1a_crossing == 12'(accepted_under(number, offset_writes[i].value))))
+              matching = offset_writes[i].value;
+          if (failures < 10) begin
+            if (matching < 0)
+              $display("L1A of crossing %0d decoded %0d cycles after the last write: own %0b, crossing %0d, from no single offset (expected offset %0d)",
+                       number, decode_edge - offset_writes[$].landed, l1a_own, l1a_crossing, offset);
+            else
+              $display("L1A of crossing %0d decoded %0d cycles after the last write: own %0b, crossing %0d, offset %0d instead of %0d",
+                       number, decode_edge - offset_writes[$].landed, l1a_own, l1a_crossing, matching, offset);
+          end
+        end
+      end
+    end
+    if (offset_mode && l1a_own && !l1a_seen) begin
+      failures++;
+      $display("own accept of crossing %0d without an L1A", l1a_crossing);
+    end
+  end
+
+  // edge at which the L1A of a crossing is decoded, once the first one has been seen
+  function automatic longint decode_of(input int index);
+    return first_decode + 3 * (index - first_decode_index);
+  endfunction
+
+  // first crossing decoded after from_edge whose L1A is own under an offset
+  function automatic int own_after(input longint from_edge, input int offset);
+    int index;
+    index = first_decode_index + int'((from_edge - first_decode) / 3) + 1;
+    while (!own_under((index - bcr_at) % ORBIT, offset)) index++;
+    return index;
+  endfunction
+
+  // the register takes the value at the given edge
+  task automatic write_offset(input longint landed, input int value);
+    do begin
+      @(posedge core_clock);
+      #1;
+    end while (cycle < landed);
+    accept_offset = 12'(value);
+    offset_writes.push_back('{landed: landed, value: value});
+  endtask
+
+  task automatic offset_run();
+    int values [8] = '{401, 437, 399, 400, 540, 402, 436, 59};
+    int old_value, new_value, target;
+    longint landed;
+    wait (first_decode >= 0);
+
+    // each write lands 0 to 14 cycles before the L1A of a crossing that is own under the old
+    // value, then under the new one
+    old_value = 400;
+    for (int write = 0; write < 60; write++) begin
+      new_value = values[write % 8];
+      target = own_after(cycle + 40, ((write / 15) % 2 == 0) ? old_value : new_value);
+      landed = decode_of(target) - (write % 15);
+      write_offset(landed, new_value);
+      old_value = new_value;
+    end
+
+    // a value replaced after 8 cycles is never used, and one replaced after 9 is used from the
+    // tenth cycle on, here by an L1A own only under it
+    for (int hold = OFFSET_HOLD_CYCLES - 1; hold <= OFFSET_HOLD_CYCLES; hold++) begin
+      target = own_after(cycle + 40, 300);
+      while (own_under((target - bcr_at) % ORBIT, old_value)) target = own_after(decode_of(target), 300);
+      landed = decode_of(target) - OFFSET_APPLY_CYCLES;
+      write_offset(landed, 300);
+      write_offset(landed + hold, old_value);
+    end
+
+    wait (cycle >= offset_writes[$].landed + 300);
+    accepts_stopped = 1'b1;
+    #(4 * CROSSING);
+
+    expect_count("L1As not seen", l1a_sent.size(), 0);
+    expect_count("own accepts counted in the unit", int'(accepts), offset_own);
+    expect_count("orbit errors", int'(orbit_errors), 0);
+    expect_count("reference errors", int'(reference_errors), 0);
+  endtask
+
   task automatic expect_count(input string name, input int count, input int expected);
     checks++;
     if (count != expected) begin
@@ -330,6 +478,12 @@ module timing_unit_tb;
       settings_run();
       $display("%0d passed, %0d failed", checks - failures, failures);
       if (failures != 0) $fatal(1, "timing unit settings test failed");
+      $finish;
+    end
+    if (offset_mode) begin
+      offset_run();
+      $display("%0d passed, %0d failed", checks - failures, failures);
+      if (failures != 0) $fatal(1, "timing unit accept offset test failed");
       $finish;
     end
 
