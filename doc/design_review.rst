@@ -45,7 +45,7 @@ Model tests are in ``tests/model/``, testbench cases in ``tests/cases/`` and run
      - ``tests/model/test_readout.py``, ``tests/cases/dr3_accept_offset`` (offsets 399 to 402 and
        539 to 541, the register matching and not, and 600 beyond the ring), ``make readout-test``
        (offsets 399 to 402 and 540 read out, 560 and 600 lost, register offset one off the true one
-       both ways)
+       both ways), ``make timing-test`` (register written 0 to 14 core cycles before an own L1A)
    * - DR-4
      - The core clock (VCO ÷5) and the 40 MHz feedback (VCO ÷15) both start at phase 0, so every
        third core edge meets a 40 MHz edge. After a relock the crossing strobe can land one cycle

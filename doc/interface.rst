@@ -823,7 +823,10 @@ Settings in use
    * - ``INPUT_DELAY``, ``BCR_OFFSET``, ``SLOT_OVERRIDE``
      - at the next BCR, all together and with the slot in use (``SLOT``, own accepts and the slot
        of their records)
-   * - ``ACCEPT_OFFSET``, ``READOUT_CONTROL``
+   * - ``ACCEPT_OFFSET``
+     - for every L1A decoded 10 or more core cycles after the register takes the value, in its
+       own-crossing test and its crossing number together
+   * - ``READOUT_CONTROL``
      - for the next L1A decoded
    * - ``TIMING_SAMPLE_EDGE``, ``TIMING_SLOT_DELAY``
      - from the next crossing, which can misread one crossing and count a timing error, so both
@@ -861,8 +864,11 @@ Where the table says the order is free, either outcome may occur and both are co
    * - commit cut by a core reset or a holdover switch
      - if the commit was answered with status 0, it stays pending and takes effect at most 2.2 µs
        after the retained-write block is lifted. If it was answered with status 3, it had no effect.
-   * - write to ``ACCEPT_OFFSET`` in the cycle an L1A is decoded
-     - the L1A uses the old offset
+   * - write to ``ACCEPT_OFFSET`` shortly before an L1A is decoded
+     - the L1A uses the old offset for its own-crossing test and its crossing number when it is
+       decoded fewer than the cycles given in `Settings in use`_ after the write. A value that the
+       register keeps for fewer than 9 core cycles is never used. Against the timing pair the
+       order is free.
    * - write to ``INPUT_DELAY``, ``BCR_OFFSET`` or ``SLOT_OVERRIDE`` near a BCR
      - applied at that BCR when the register takes the value at least 15 core cycles before the
        BCR's numbering starts, and at the next BCR otherwise (specification, schedule jumps).

@@ -511,6 +511,11 @@ crossings at 40.08 MHz and not an integer, so the offset is a register (12 bits,
 can be set to 401. The own-crossing test and the ring lookup both use it, and every readout record
 carries the crossing number of its event, so a wrong offset shows at once.
 
+The own-crossing test compares the crossing phase with the offset modulo 36, which a pipeline of
+nine stages forms. A written offset is taken into the test and into the crossing number together,
+once the pipeline holds it, so an L1A decoded 10 or more core cycles after the register takes the
+value uses it and an earlier one the old value.
+
 Schedule jumps
 ~~~~~~~~~~~~~~
 

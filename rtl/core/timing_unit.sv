@@ -159,7 +159,27 @@ module timing_unit
     bcr_frame_cycle <= {1'b0, bcr_phase, 1'b0} + {2'b00, bcr_phase};
     bcr_event_cycle <= (bcr_frame_cycle >= {1'b0, written_delay}) ? 7'(bcr_frame_cycle - {1'b0, written_delay})
                                                                   : 7'(bcr_frame_cycle + 8'd108 - {1'b0, written_delay});
-    accept_key <= (accept_key_sum >= 7'd36) ? 6'(accept_key_sum - 7'd36) : accept_key_sum[5:0];
+  end
+
+  // accept offset in use
+  // The key and the offset change together once the modulo stages hold a value that the register
+  // has kept for nine cycles, so no L1A takes its own test and its crossing number from two values.
+  // The offset follows a cycle after the key, as the crossing number follows the test.
+  logic        accept_changed;
+  logic [6:0]  accept_change_history;
+  logic        accept_settled;
+  logic        accept_key_taken;
+  logic [11:0] accept_offset_used;
+
+  assign accept_changed = accept_offset != accept_mod36_stage[0];
+  assign accept_settled = !accept_changed && accept_change_history == '0;
+
+  always_ff @(posedge core_clock) begin
+    accept_change_history <= {accept_change_history[5:0], accept_changed};
+    if (accept_settled)
+      accept_key <= (accept_key_sum >= 7'd36) ? 6'(accept_key_sum - 7'd36) : accept_key_sum[5:0];
+    accept_key_taken <= accept_settled;
+    if (accept_key_taken) accept_offset_used <= accept_mod36_stage[0];
   end
 
   // next set, applied whole at a crossing reset
@@ -250,7 +270,7 @@ module timing_unit
   logic [5:0]  accept_slot;
   logic [12:0] accepted_sum;
 
-  assign accepted_sum = {1'b0, accept_decoded} + 13'(ORBIT_CROSSINGS) - {1'b0, accept_offset};
+  assign accepted_sum = {1'b0, accept_decoded} + 13'(ORBIT_CROSSINGS) - {1'b0, accept_offset_used};
 
   always_ff @(posedge core_clock or posedge core_reset) begin
     if (core_reset) begin
