@@ -179,7 +179,9 @@ module timing_unit
     if (accept_settled)
       accept_key <= (accept_key_sum >= 7'd36) ? 6'(accept_key_sum - 7'd36) : accept_key_sum[5:0];
     accept_key_taken <= accept_settled;
-    if (accept_key_taken) accept_offset_used <= accept_mod36_stage[0];
+    if (accept_key_taken)
+      accept_offset_used <= (accept_mod36_stage[0] >= 12'(ORBIT_CROSSINGS)) ? accept_mod36_stage[0] - 12'(ORBIT_CROSSINGS)
+                                                                           : accept_mod36_stage[0];
   end
 
   // next set, applied whole at a crossing reset

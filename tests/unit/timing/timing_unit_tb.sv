@@ -346,7 +346,7 @@ module timing_unit_tb;
   endfunction
 
   function automatic int accepted_under(input int number, input int offset);
-    return (number - offset + ORBIT) % ORBIT;
+    return ((number - offset) % ORBIT + ORBIT) % ORBIT;
   endfunction
 
   // the L1A decoded at the edge before l1a_seen, and l1a_own of the same L1A in the same cycle
@@ -421,16 +421,16 @@ module timing_unit_tb;
   endtask
 
   task automatic offset_run();
-    int values [8] = '{401, 437, 399, 400, 540, 402, 436, 59};
+    int values [10] = '{401, 437, 399, 400, 540, 402, 436, 59, 3964, 4095};
     int old_value, new_value, target;
     longint landed;
     wait (first_decode >= 0);
 
     // each write lands 0 to 14 cycles before the L1A of a crossing that is own under the old
-    // value, then under the new one
+    // value, then under the new one, and 3964 and 4095 stand for 400 and 531
     old_value = 400;
     for (int write = 0; write < 60; write++) begin
-      new_value = values[write % 8];
+      new_value = values[write % 10];
       target = own_after(cycle + 40, ((write / 15) % 2 == 0) ? old_value : new_value);
       landed = decode_of(target) - (write % 15);
       write_offset(landed, new_value);
