@@ -328,7 +328,8 @@ registers that it feeds are examined in turn. A destination register (the flip-f
 block with one enable) is a crossing when it reads the reset's cells through logic, or when its
 flip-flops together read two or more flip-flops of one such sampling register. A register that
 reads one bit of a sampling register, as each accept counter reads its own bit of the registered
-clears, takes a single sample. Every crossing must match a row, and every pattern of a row must
+clears, takes a single sample. Every crossing must match a row of this table, of the table of
+registers without a reset or of the table of open crossings below, and every pattern of a row must
 match a crossing.
 
 ====================  ===================  ==========================================  ==================================================
@@ -377,64 +378,124 @@ lane_left_reset       power_on_reset       handshake_target.sv:*                
                                                                                        strobe a cycle before that value reaches the last.
 lane_right_reset      power_on_reset       handshake_target.sv:*                       As for the left lane reset.
 phy_receive_reset     power_on_reset       handshake_target.sv:*                       As for the left lane reset.
-eth_reset             power_on_reset       bus.requester[*].handshake.*,               The Ethernet reset is asserted by a flip-flop on
-                                           handshake_requester.sv:*,                   the Ethernet clock, so it reaches these
-                                           register_bus.sv:*, register_protocol.sv:*,  Ethernet-domain registers a fixed delay after an
-                                           reset_control.sv:*, clock_control.sv:*,     edge. The path is not timed by nextpnr.
-                                           jet_board_top.sv:*, phy_reset_n,
-                                           g_readout.readout.eth_registers.*
 divider_right_reset   output_reset         output_lane.sv:*, outputs.lane_side.*       The right divider reset asserts only in the clock
                                                                                        sequence after HOLD, where the core hold, and
                                                                                        with it the output reset, is already asserted.
 ====================  ===================  ==========================================  ==================================================
 
-Registers without a reset not yet argued
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Registers without a reset
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The check finds the crossings into registers and memories without a reset as well, but no reason
-has yet been given for the groups below, so the check lists them as not argued rather than
-failing on them. They contain the RGMII receive FIFO and its write stage, the derandomizer and the
-event ring of the readout and the playback memory, which are meant to keep their contents across
-a reset. A pattern here that matches no crossing fails, like one of the table above. The cell
-counts are those of the netlist of ``make synth``, where a flip-flop, a LUT RAM and a block RAM
-each count as one cell.
+A crossing into a register or memory without a reset is listed below by its source file or its
+memory, with the reason why no torn value is read. The cell counts of each group are in the output
+of the check, where a flip-flop, a LUT RAM and a block RAM each count as one cell.
 
-====================  ========================================================================  ======
-From                  Registers                                                                 Cells
-====================  ========================================================================  ======
-core_reset            accept_copy.sv, core.image.g_far[*].g_copy.far[*],                        12,796
-                      core.image.row_cyclic_eta, core.image.stage_eta[*],
-                      core.image.stage_settings[*], core.image.stage_towers[*],
-                      core.lanes[*].jet_lane.calibration_memory,
-                      core.lanes[*].jet_lane.jet.strip[*],
-                      core.lanes[*].jet_lane.scale_memory,
-                      core.lanes[*].jet_lane.seed.g_cyclic.cyclic_table,
-                      core.lanes[*].jet_lane.seed.row_max_line[*],
-                      core.lanes[*].jet_lane.seed.seed_line[*],
-                      core.lanes[*].jet_lane.window[*], event_image.sv, event_ring.sv,
-                      g_playback.playback_spy.result_memory,
-                      g_playback.playback_spy.spy.link1_buffer[*],
-                      g_playback.playback_spy.spy_memory.g_bank[*].g_column[*].memory,
-                      g_readout.readout.derandomizer.g_bank[*].memory,
-                      g_readout.readout.ring.results.g_bank[*].memory,
-                      g_readout.readout.ring.tag_crossing[*],
-                      g_readout.readout.ring.towers.g_bank[*].memory, jet_lane.sv,
-                      lane_jet.sv, lane_seed.sv, output_lane.sv, outputs.buffer.entries,
-                      playback_source.sv, row_memory.sv, spy_capture.sv
-timing_reset          accept_copy.sv                                                            32
-lane_left_reset       lane_left_registers.counter_type[*].counts, link_capture.sv,              1,280
-                      link_receiver.sv, links[*].receiver.datapath.fifo.memory
-lane_right_reset      lane_right_registers.counter_type[*].counts, link_capture.sv,             1,280
-                      link_receiver.sv, links[*].receiver.datapath.fifo.memory
-eth_reset             ethernet.arbiter.buffer, ethernet.filter.buffer_ip,                       315
-                      ethernet.filter.buffer_length, ethernet.filter.buffer_mac,
-                      ethernet.filter.buffer_port, ethernet.filter.request_memory,
-                      ethernet.icmp.packet,
-                      g_playback.playback_spy.playback_memory.g_bank[*].g_column[*].memory,
-                      protocol.response_memory, record_sender.sv
-phy_receive_reset     ethernet.receive.fifo.memory, rgmii_receive.sv                            12
-====================  ========================================================================  ======
+====================  ================================================  ==========================================================
+From                  Registers                                         Why it is safe
+====================  ================================================  ==========================================================
+core_reset            core.image.*, core.lanes[*].jet_lane.*,           The event image and the jet lanes load these registers and
+                      event_image.sv, jet_lane.sv, lane_jet.sv,         row memories from the rows of every event before that
+                      lane_seed.sv, row_memory.sv                       event reads them. An event in progress at a core reset, or
+                                                                        begun before the first BCR after it, gives an error frame
+                                                                        with a zero payload and has no valid crossing, so a value
+                                                                        torn by the reset is never sent.
+core_reset            accept_copy.sv                                    The request crossing is loaded with every own accept, the
+                                                                        header fields and ring slot at the start of every copy and
+                                                                        the check fields at its last word. The core reset clears
+                                                                        the request and the copy, so a record is committed only
+                                                                        from values loaded after the reset, and the check drop
+                                                                        count is used only by that commit.
+core_reset            g_readout.readout.derandomizer.g_bank[*].memory   The copy writes only the slot after the last committed
+                                                                        record, which the sender has not reached. The pointer
+                                                                        moves only when a copy that wrote every word of the slot
+                                                                        after the reset is committed.
+core_reset            event_ring.sv, g_readout.readout.ring.*           The core reset clears every tag, and row 0 of an event
+                                                                        takes its slot over with its tags cleared. A slot is
+                                                                        matched only after its rows, status and payload have been
+                                                                        written, and an event begun during the reset has no valid
+                                                                        crossing and so no tag.
+core_reset            g_playback.playback_spy.result_memory,            Played rows and spy captures are loaded for every event. A
+                      g_playback.playback_spy.spy.*,                    core reset ends the events in progress, a played event cut
+                      g_playback.playback_spy.spy_memory.*,             this way is an error frame, and a spy slot given to such
+                      playback_source.sv, spy_capture.sv                an event keeps whatever was written before the cut, as the
+                                                                        playback specification allows.
+core_reset            outputs.buffer.entries                            During a core reset the gearbox sends K28.5, and frames
+                                                                        resume at the second frame start after the release. The
+                                                                        framer writes every entry again in the frame before that.
+lane_left_reset       link_receiver.sv                                  The frame fields and check values are loaded at every
+                                                                        boundary and read only in the frame that loaded them. The
+                                                                        previous crossing is used only while previous_valid is
+                                                                        set, which the lane reset clears.
+lane_right_reset      link_receiver.sv                                  As for the left lane reset.
+lane_left_reset       links[*].receiver.datapath.fifo.memory            As for the deskew FIFO registers in the table above. The
+                                                                        lane reset clears the alignment of the link, and frames
+                                                                        after the release write every row and the status entry
+                                                                        again before the core reads them.
+lane_right_reset      links[*].receiver.datapath.fifo.memory            As for the left lane reset.
+lane_left_reset       link_capture.sv                                   The lane reset holds LOADN of the input delay low, which
+                                                                        loads the default tap, so a step cut by the reset is
+                                                                        undone.
+lane_right_reset      link_capture.sv                                   As for the left lane reset.
+lane_left_reset       lane_left_registers.counter_type[*].counts        The lane reset marks every count word stale. A stale word
+                                                                        reads as 0 and is replaced whole by the next write of its
+                                                                        link before it is added to.
+lane_right_reset      lane_right_registers.counter_type[*].counts       As for the left lane reset.
+phy_receive_reset     rgmii_receive.sv, ethernet.receive.fifo.memory    The held byte is read only while held is set, which the
+                                                                        reset clears. The write stage samples the request once,
+                                                                        and a request cut by the reset is cleared before it is
+                                                                        sampled, so the FIFO takes a whole word or none. The
+                                                                        toggle of lost frames is a single flip-flop, so a frame cut
+                                                                        by the reset counts as lost once or not at all.
+eth_reset             ethernet.filter.*                                 Buffer fields and the request memory are read only from a
+                                                                        buffer marked full, and the reset marks both buffers free.
+                                                                        A kept frame writes them before its commit marks the
+                                                                        buffer full.
+eth_reset             ethernet.arbiter.buffer                           The reset empties the transmit FIFO, so an entry is read
+                                                                        only after a push since the release.
+eth_reset             ethernet.icmp.packet                              The reset clears a pending reply and the kept echo
+                                                                        request. A reply reads only the bytes that its own request
+                                                                        stored after the release.
+eth_reset             protocol.response_memory                          The reset discards the stored response, so its words are
+                                                                        written again for the next response before they are sent.
+eth_reset             record_sender.sv                                  The reset returns the sender to idle, and every record it
+                                                                        sends afterwards loads both words from the derandomizer
+                                                                        before its first byte.
+====================  ================================================  ==========================================================
 
+Open reset-domain crossings
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The crossings below have no reason yet. The check reports them as open, with their cells, and
+does not fail on them, but a pattern here that matches no crossing fails.
+
+====================  ===================  ============================================  ==================================================
+From                  To                   Registers                                     Why it is open
+====================  ===================  ============================================  ==================================================
+eth_reset             power_on_reset       bus.requester[*].handshake.*,                 These Ethernet-domain registers load on an enable
+                                           handshake_requester.sv:*,                     or data that the Ethernet reset clears. The reset
+                                           register_bus.sv:*, register_protocol.sv:*,    is asserted by a flip-flop on the Ethernet clock,
+                                           reset_control.sv:*, clock_control.sv:*,       so they are whole only if its path through the
+                                           jet_board_top.sv:*, phy_reset_n,              set/reset pins and the logic to them settles
+                                           g_readout.readout.eth_registers.*             within one Ethernet period. nextpnr does not time
+                                                                                         that path, and the registers are not yet mended.
+eth_reset             none                 g_playback.*.playback_memory.*                As for the Ethernet-domain registers above. The
+                                                                                         write enable of the playback memory is cleared by
+                                                                                         the Ethernet reset, so a write cut by it can load
+                                                                                         part of a word.
+timing_reset          none                 accept_copy.sv                                A timing reset at the start of a copy can load
+                                                                                         part of a cleared accept count into the header.
+                                                                                         The copy commits 112 cycles after the accept, and
+                                                                                         the core hold that follows a PLL_R lock loss is
+                                                                                         expected to cut it first, but that bound has not
+                                                                                         been shown.
+core_reset            none                 output_lane.sv                                The gearbox, reset only with the divider, takes
+                                                                                         its push, filler and data choices from registers
+                                                                                         of the output reset. An output reset at a lane
+                                                                                         edge can leave its fill and running disparity
+                                                                                         partly updated. Registering those choices once in
+                                                                                         the gearbox domain would move the output timing by
+                                                                                         a lane cycle.
+====================  ===================  ============================================  ==================================================
 
 The phase is dropped while ``holdover`` or ``!right_clocks_ready`` is seen in the core, both
 through two flip-flops, so a phase taken on the holdover clock is never used after the switch back.

@@ -83,13 +83,17 @@ $(BUILD)/synth/$(TOP).json: $(BUILD)/synth/inputs.sha $(DP16KD_BLACKBOX)
 .PHONY: synth
 synth: $(BUILD)/synth/$(TOP).json ## synthesize the whole design with synth_ecp5
 
-# The second run drops one listed register from the plan and must fail.
+# The second run drops a listed register, a register without a reset and an open crossing from
+# the plan, and must fail on each of them.
 .PHONY: reset-crossing-check
 reset-crossing-check: $(BUILD)/synth/$(TOP).json ## reset-domain crossings of the synthesized design against the clock and reset plan
 	$(PYTHON) tools/reset_crossings.py $< doc/clocks_resets.rst --list > $(BUILD)/synth/reset_crossings.txt \
 	  || { grep -E '^(FAIL|reset-domain)' $(BUILD)/synth/reset_crossings.txt; exit 1; }
-	! $(PYTHON) tools/reset_crossings.py $< doc/clocks_resets.rst --omit 'settings.sv:*' \
-	  > $(BUILD)/synth/reset_crossings_planted.txt
+	! $(PYTHON) tools/reset_crossings.py $< doc/clocks_resets.rst \
+	  --omit 'settings.sv:*,record_sender.sv,output_lane.sv' > $(BUILD)/synth/reset_crossings_planted.txt
+	for group in settings.sv: record_sender.sv output_lane.sv; do \
+	  grep -q "^FAIL: unlisted crossing: $$group" $(BUILD)/synth/reset_crossings_planted.txt \
+	    || { echo "planted omission of $$group not found"; exit 1; }; done
 	@tail -n 1 $(BUILD)/synth/reset_crossings.txt
 
 PNR_DIR = $(BUILD)/pnr/seed$(SEED)

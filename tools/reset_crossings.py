@@ -22,10 +22,12 @@ register holds anything from before it.
 A crossing is named by its destination register (by its source file when it has no reset), the event
 (the first reset of the plan's Resets table that it asserts) and the destination's own reset. The
 rows of the table under TABLE_TITLE in the clocks and resets plan give From, To, destination
-patterns (only * is a wildcard) and a reason. Every crossing must match a row, every pattern must
-match a crossing, and From and To must agree. Groups without a reset listed under OPEN_TITLE are
-reported as not argued instead, and each of their patterns must match too. A missing input, an
-unknown cell type, an unknown reset or an unparsed row fails.
+patterns (only * is a wildcard) and a reason. The rows under NONE_TITLE give From, patterns and a
+reason for destinations without a reset (To is none). Rows under OPEN_TITLE give From, To,
+patterns and the reason a crossing is not yet safe; such a crossing is reported as open and does
+not fail. Every crossing must match a row of one of the three tables, every pattern must match a
+crossing, and From and To must agree. A missing input or table, an unknown cell type, an unknown
+reset or an unparsed row fails.
 """
 import argparse
 import collections
@@ -34,7 +36,8 @@ import re
 import sys
 
 TABLE_TITLE = "Reset-domain crossings"
-OPEN_TITLE = "Registers without a reset not yet argued"
+NONE_TITLE = "Registers without a reset"
+OPEN_TITLE = "Open reset-domain crossings"
 RESET_TABLE_TITLE = "Resets"
 SETTLE_CYCLES = 16
 EXAMPLES = 3
@@ -456,7 +459,7 @@ def main() -> int:
     parser.add_argument("--module", default="jet_board_top")
     parser.add_argument("--power-on", default="power_on_reset", help="net of the power-on reset")
     parser.add_argument("--list", action="store_true", help="print every crossing with its sources")
-    parser.add_argument("--omit", default=None, help="drop this pattern from the plan (a planted fault)")
+    parser.add_argument("--omit", default="", help="drop these patterns, comma separated, from the plan (a planted fault)")
     parser.add_argument("--resets", default=None, help="reset nets, comma separated, in place of the plan")
     arguments = parser.parse_args()
 
@@ -464,11 +467,14 @@ def main() -> int:
         reset_names = [row[0] for row in read_table(arguments.document, RESET_TABLE_TITLE)
                        if re.fullmatch(r"[a-z_][a-z0-9_]*", row[0])]
         listed = read_table(arguments.document, TABLE_TITLE)
-        unargued = [(row[0], [p for p in re.split(r"[,\s]+", row[1]) if p and p != arguments.omit])
-                    for row in read_table(arguments.document, OPEN_TITLE)]
+        for row in read_table(arguments.document, NONE_TITLE):
+            if len(row) < 3 or not all(row[:3]):
+                fail(f"row {row[0]!r} of '{NONE_TITLE}' lacks a column")
+            listed.append([row[0], "none", row[1], row[2]])
+        unsafe = read_table(arguments.document, OPEN_TITLE)
     elif arguments.resets:
         reset_names = [name for name in arguments.resets.split(",") if name]
-        listed, unargued = [], []
+        listed, unsafe = [], []
     else:
         fail("neither a plan nor --resets given")
 
@@ -606,53 +612,53 @@ def main() -> int:
                     {register_name(c, netlist.cells[c]) for c in sources})[:EXAMPLES]
 
     # compare with the plan
-    rows = []
-    for row in listed:
-        if len(row) < 4 or not all(row[:4]):
-            fail(f"row {row[0]!r} of '{TABLE_TITLE}' lacks a column")
-        patterns = [p for p in re.split(r"[,\s]+", row[2]) if p and p != arguments.omit]
-        rows.append((row[0], row[1], patterns, row[3]))
-    used = set()
-    problems = []
-    open_used = set()
-    open_lines = []
+    omitted = set(arguments.omit.split(","))
+    def plan_rows(table, title):
+        result = []
+        for row in table:
+            if len(row) < 4 or not all(row[:4]):
+                fail(f"row {row[0]!r} of '{title}' lacks a column")
+            patterns = [p for p in re.split(r"[,\s]+", row[2]) if p and p not in omitted]
+            result.append((row[0], row[1], patterns, row[3]))
+        return result
+
+    rows = plan_rows(listed, TABLE_TITLE)
+    open_rows = plan_rows(unsafe, OPEN_TITLE)
+    used, open_used = set(), set()
+    problems, open_lines = [], []
     for (group, event_name), names in sorted(crossings.items()):
         to = own_reset(next(iter(names)))
-        waiting = [(r, p) for r, (source, patterns) in enumerate(unargued) for p in patterns
-                   if source == event_name and glob_match(p, group)]
-        if to == "none" and waiting:
-            open_used.update(waiting)
-            open_lines.append(f"not argued: {group} ({len(names)} cells, none) from {event_name}")
-            continue
-        matches = [(r, p) for r, row in enumerate(rows) for p in row[2]
-                   if row[0] == event_name and glob_match(p, group)]
         line = f"{group} ({len(names)} cells, {to}) from {event_name}"
+        for table, table_used in ((rows, used), (open_rows, open_used)):
+            matches = [(r, p) for r, row in enumerate(table) for p in row[2]
+                       if row[0] == event_name and glob_match(p, group)]
+            # a wildcard of one row can reach a register of another reset, which its own row lists
+            agreeing = [(r, p) for r, p in matches if table[r][1] == to]
+            for r, p in agreeing or matches:
+                table_used.add((r, p))
+                if table[r][1] != to:
+                    problems.append(f"{group}: reset {to}, listed as {table[r][1]}")
+            if matches:
+                break
         if arguments.list:
             print(line + "  <- " + ", ".join(examples.get((group, event_name), [])))
         if not matches:
             problems.append(f"unlisted crossing: {line}")
-            continue
-        for r, p in matches:
-            used.add((r, p))
-            if rows[r][1] != to:
-                problems.append(f"{group}: reset {to}, listed as {rows[r][1]}")
-    for r, row in enumerate(rows):
-        for p in row[2]:
-            if (r, p) not in used:
-                problems.append(f"listed crossing no longer found: {p} from {row[0]}")
-    for r, (source, patterns) in enumerate(unargued):
-        for p in patterns:
-            if (r, p) not in open_used:
-                problems.append(f"unargued pattern no longer found: {p} from {source}")
-    for line in open_lines:
-        print(line)
+        elif table is open_rows:
+            open_lines.append((line, len(names)))
+    for table, table_used, title in ((rows, used, TABLE_TITLE), (open_rows, open_used, OPEN_TITLE)):
+        for r, row in enumerate(table):
+            for p in row[2]:
+                if (r, p) not in table_used:
+                    problems.append(f"pattern of '{title}' no longer found: {p} from {row[0]}")
+    for line, _ in open_lines:
+        print(f"open: {line}")
     for problem in problems:
         print(f"FAIL: {problem}")
     unreset = [names for (group, event_name), names in crossings.items() if own_reset(next(iter(names))) == "none"]
-    open_cells = sum(int(re.search(r"\((\d+) cells", line).group(1)) for line in open_lines)
     print(f"reset-domain crossings: {len(crossings)} found ({len(unreset)} of them into "
           f"{sum(len(n) for n in unreset)} cells without a reset), {sum(len(r[2]) for r in rows)} patterns listed, "
-          f"{len(problems)} problems; {len(open_lines)} groups of {open_cells} cells without a reset not yet argued")
+          f"{len(problems)} problems; {len(open_lines)} open crossings of {sum(n for _, n in open_lines)} cells")
     return 1 if problems else 0
 
 
