@@ -110,7 +110,9 @@ does not compensate that path, so every output of PLL_R would move against the b
 build to build. The builds that decided this are recorded in ``runs/holdover_test_builds``. The
 crossing reference is not switched. It is sampled as data, a DCSC output reaches clock pins only,
 and holdover never uses the crossing phase, so it comes from PLL_R alone and keeps its direct path
-to the sampling flip-flop. In holdover the timing unit has no reference. PLL_L takes its reference
+to the sampling flip-flop. In holdover the timing unit has no reference. The phase is dropped
+while ``holdover`` or ``!right_clocks_ready`` is seen in the core, both through two flip-flops, so a
+phase taken on the holdover clock is never used after the switch back. PLL_L takes its reference
 through a LUT and a DCCA from the selected PLL, so the left lane domain has a clock in holdover and
 a register access in flight to it is answered. That path adds 0.38 to 0.65 ns, a LUT and 2.3 to
 2.7 ns (test builds and ``make pnr-io``) in front of PLL_L in normal running. It moves the left lane
@@ -496,9 +498,6 @@ core_reset            none                 output_lane.sv                       
                                                                                          the gearbox domain would move the output timing by
                                                                                          a lane cycle.
 ====================  ===================  ============================================  ==================================================
-
-The phase is dropped while ``holdover`` or ``!right_clocks_ready`` is seen in the core, both
-through two flip-flops, so a phase taken on the holdover clock is never used after the switch back.
 
 Routed bounds
 ~~~~~~~~~~~~~
