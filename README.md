@@ -234,3 +234,15 @@ Missed targets, failing tests and parts not yet built, each with its reason.
     registers' read gate after a timing reset). A `CLOCK_STATUS` read can show a mixed bit shift.
 22. The line coverage table of the verification manual and its README figure come from 0e74ba1,
     before the changes of this release.
+23. Four reset-domain crossings are open, with no mend and no reason that holds (the clock and
+    reset plan, Open reset-domain crossings; `make reset-crossing-check` prints them and does not
+    fail on them): the Ethernet-domain registers that load from logic of the Ethernet reset, which
+    are whole only if the path from its hold flip-flop through the set/reset pins settles within one
+    Ethernet period, which nextpnr does not time (482 cells); the playback memory, whose write
+    enable the Ethernet reset clears (24 cells); the record header's accept count, torn by a timing
+    reset at the start of a copy unless the core hold after a PLL_R lock loss always cuts the copy
+    first, which has not been shown (32 cells); and the output gearbox's fill and running disparity,
+    which an output reset at a lane edge can leave partly updated, where the mend would move the
+    output timing by a lane cycle (12 cells). The reasons of the argued rows come from reading the
+    RTL, and several rows match whole units by wildcard, so a new crossing inside such a unit passes
+    under that unit's reason.
