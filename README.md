@@ -78,29 +78,32 @@ CI run named in the last row.
 
 | Item | State | Source |
 |---|---|---|
-| Model tests (285, written from the specification) | pass | `make model-test` |
+| Model tests (286, written from the specification) | pass | `make model-test` |
 | Jet lanes and event image against the model, 1,048 events, with a settings commit in mid-traffic, and once with random block RAM contents | pass, 6 planted faults caught | `make lane-test` |
 | Sorter, sums and framer against the model, both releases | pass | `make results-test` |
 | Link receiver unit tests (slip, CRC-only, code error, drift, resets, event pulses) and the decode table proof | pass | `make link-test` |
-| Timing unit alone: slot delays 0 to 2, resets released at each sub-crossing, L1As before, during and after a core reset, right side not ready | pass, 9 runs of 1,043 checks | `make timing-test` |
+| Timing unit alone: slot delays 0 to 2, `SLOT_OVERRIDE`, `INPUT_DELAY` and `BCR_OFFSET` applied at a BCR, resets released at each sub-crossing, L1As before, during and after a core reset, right side not ready | pass, 9 runs of 1,043 checks; settings written 5,346 to 1 cycles before a BCR, 3 runs of 29,415 checks; `ACCEPT_OFFSET` written while L1As arrive in every crossing, 3 runs of 1,918 checks | `make timing-test` |
 | Settings shadow set and commit: no event mixes two sets, commits cut by the retained-write block | pass, 997 checks, a planted late switch caught | `make settings-test` |
 | Ethernet MAC side alone (receive, filter, ARP, ICMP, UDP transmit, MDIO, resets, ±100 and ±200 ppm) | pass, every planted checker fault caught | `make eth-test` |
-| Register protocol, bus and handshakes alone (replay and handshake counterexamples, resets of every domain) | pass, 265,080 checks | `make bus-test` |
+| Register protocol, bus and handshakes alone (replay and handshake counterexamples, resets of every domain) | pass, 265,109 checks; the handshake target alone synthesized without a reset-domain crossing | `make bus-test` |
 | Host package against a fake board | pass, 30 tests | `make host-test` |
-| Readout alone, and the accept counter proof | pass, 9 cases in Verilator and Icarus, 11 planted checker faults caught; a record every 1,828 Ethernet cycles (14.624 µs) through the board's arbiter and MAC; k-induction proof that no accept counter wraps | `make readout-test` |
+| Readout alone, the accept counter proof and the drop-count check | pass, 12 cases in Verilator and Icarus (drops on consecutive own crossings, a flush by an Ethernet reset, a discarded copy), 11 planted checker faults caught; a record every 1,828 Ethernet cycles (14.624 µs) through the board's arbiter and MAC; k-induction proof that no accept counter wraps; bounded check (32 cycles) that every drop is carried by exactly one record | `make readout-test` |
 | Playback and spy alone with the real event image | pass, 87,678 checks, 15 planted faults caught | `make playback-test` |
-| DP16KD simulation model (widths 1 to 36, both register modes, write modes) | pass, 456,000 checks on 64 settings, 3 planted faults caught; the playback, spy and readout memories match their netlists | `make memory-model-test` |
+| DP16KD simulation model (widths 1 to 36, both register modes, write modes) | pass, 448,000 checks on 62 settings, 4 planted faults caught (one lets the DOA half of a 36-bit read bypass the output register); the playback, spy and readout memories match their netlists with 2,624 output registers moved in the design | `make memory-model-test` |
 | Clocks, output path, holdover (six scenarios, 23 planted faults), seven clock tree delays | pass; loss to first error frame 2.30 µs (bound 4.19), switch back 2.11 µs (bound 3.20) | `make clocking-test` |
-| Board testbench: vector cases, reset of each domain alone, relock at each of four output phases, slot 17 | pass, 24 runs, every event exactly 96 crossings | `make sim-ci` |
-| Board Ethernet cases: ARP, ICMP, ignored frames, registers, retained tables with a commit, replay, ±100 ppm, DR-8 access around each domain reset, retained write cut by a core reset, every register of the map with an MDIO write and read | pass, 15 of 15 | `make sim-eth` |
-| Board cases: records, DR-3, DR-12 burst, spy, playback (32 events loaded over Ethernet), DR-7 and DR-11 holdover, accepts through a core reset | pass, 7 of 7; DR-12 sustains 68.38 kHz (known issue 9) | `make sim-board` |
+| Board testbench: vector cases, reset of each domain alone, relock at each of four output phases, slot 17, seven schedule moves (first BCR, orbit error, `INPUT_DELAY`) with the frame in progress completed and no frame lost | pass, 29 runs, every event exactly 96 crossings | `make sim-ci` |
+| Board Ethernet cases: ARP, ICMP, ignored frames, registers, retained tables with a commit, replay, ±100 ppm, DR-8 access around each domain reset, retained write cut by a core reset, every register of the map with an MDIO write and read, `INPUT_ERROR_EVENTS` through a reset of both lane domains, a core reset requested over Ethernet at slot 5 | pass, 17 of 17 | `make sim-eth` |
+| Board cases: records, DR-3, DR-12 burst, spy, playback (32 events loaded over Ethernet), DR-7 and DR-11 holdover, accepts through a core reset, `SLOT_OVERRIDE` written in mid-orbit | pass, 8 of 8; DR-12 sustains 68.38 kHz (known issue 9) | `make sim-board` |
 | No unknown control output after reset (Icarus) | pass | `make sim-icarus` |
+| Power-on from random flip-flop start values: the first query and frames after the power-on reset, `RX_DROPPED`, jets in every η row | pass, 4 seeds | `make sim-random-start` |
+| Reset-domain crossings of the synthesized design against the clock and reset plan | pass, 161 crossings, every one listed with its reason except 25 open ones of 530 cells (known issue 23); dropping a listed row fails | `make reset-crossing-check` |
+| Documents parse without a docutils warning | pass, 15 documents | `make doc-check` |
 | Line coverage of the RTL over every board run of CI (43 runs) | 97.0 % (4,058 of 4,184 lines) against 90 % required | `make sim-coverage` on 0e74ba1 |
 | Netlist smoke test: the board testbench on the whole design's netlist | pass, 32 frames bit-exact at 96 crossings at slot 5 with a core reset requested over Ethernet (5fd0e9a); a planted LUT fault fails 11 frames (9708e33) | `make sim-netlist` (runs/netlist_smoke) |
 | Register handshake and replay rule model checks | pass, 171,856 and 428,982 states, 11 and 8 planted faults caught | `make model` (runs/model_check, runs/model_replay) |
 | Planted faults (tests/mutations.tsv) | 11 active rows, all caught (row 14, the zero-row rewrite of the lanes, caught with random block RAM contents); row 8 equivalent, rows 1 and 6 retired | `make mutation-check` |
 | Pins: every port has its ball and I/O standard, checked against the Trellis database | pass | `make pinplan-check` |
-| Whole design synthesizes | pass, 46,590 LUT4, 4,702 CCU2C, 633 TRELLIS_DPR16X4, 59,037 flip-flops (2,336 more moved into block RAM output registers), 162 DP16KD, 76 MULT18X18D; 62,136 logic sites after packing (74.3 %) | `make synth` on c7dfd80 (`build/synth/units.txt` by unit) |
+| Whole design synthesizes | pass, 46,779 LUT4, 4,727 CCU2C, 633 TRELLIS_DPR16X4, 59,000 flip-flops (2,624 more moved into block RAM output registers), 162 DP16KD, 76 MULT18X18D; 62,387 logic sites after packing (74.6 %) | `make synth` on a517b94 (`build/synth/units.txt` by unit) |
 | Whole design places, routes and packs | **no**: neither placer legalizes it at 74.3 % of the logic sites and 70.6 % of the flip-flops; without playback, spy and readout (67.3 %) it places, and router2 had not converged after 109 iterations | runs/placement_legalise (c7dfd80) |
 | Whole design, every clock met | **not met**, no whole-design timing figure (nothing routes) | known issue 1 |
 | Real-time path alone, release seeds 1 to 4 (static placer, floorplan, no allow-fail) | not met: core 116.25, 116.17, 103.08 and 101.32 MHz of 120.24; lane left 159.13, 160.23, 154.97, 149.30 and lane right 152.53, 148.81, 148.04, 152.63 of 150.31; Ethernet 150.15 to 181.09 of 125; no hold violation; seed 1 packed | runs/release_final (commit 0effa50, before the area work) |
