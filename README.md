@@ -16,7 +16,7 @@ the testbenches `sim/tb/` and `tests/`, the host package `host/`, the constraint
 
 | Command | What it does |
 |---|---|
-| `make test` | everything CI runs (`.ci/run` calls it): lint, model tests, vector and table regeneration checks, unit testbenches, the board testbench on the CI cases and scenarios, the Ethernet and board cases, the random-start run, the four-state Icarus run, the block RAM model test, the planted-fault table and the synthesis of the whole design with its logic sites by unit (placement is outside CI, known issue 1); the last line is `N passed, M failed` |
+| `make test` | everything CI runs (`.ci/run` calls it): lint, model tests, vector and table regeneration checks, unit testbenches, the board testbench on the CI cases, scenarios and schedule moves, the Ethernet and board cases, the random-start run, the four-state Icarus run, the block RAM model test, the planted-fault table, the document parse, and the synthesis of the whole design with its logic sites by unit and its reset-domain crossings against the clock and reset plan (placement is outside CI, known issue 1); the last line is `N passed, M failed` |
 | `make help` | every target with a line of help |
 | `make release-runs`, `make pack-ci` | seeds 1 to 4 of the whole design with the static placer and the floorplan, without any allow-fail option, all reported, then the pack; and one seed of the design without playback, spy and readout (outside CI; neither places today) |
 | `make model` | Murphi checks of the register handshake and of the register protocol's replay rule (outside CI, needs Debian's rumur) |
