@@ -98,7 +98,7 @@ CI run named in the last row.
 | Power-on from random flip-flop start values: the first query and frames after the power-on reset, `RX_DROPPED`, jets in every η row | pass, 4 seeds | `make sim-random-start` |
 | Reset-domain crossings of the synthesized design against the clock and reset plan | pass, 161 crossings, every one listed with its reason except 25 open ones of 530 cells (known issue 23); dropping a listed row fails | `make reset-crossing-check` |
 | Documents parse without a docutils warning | pass, 15 documents | `make doc-check` |
-| Line coverage of the RTL over every board run of CI (43 runs) | 97.0 % (4,058 of 4,184 lines) against 90 % required | `make sim-coverage` on 0e74ba1 |
+| Line coverage of the RTL over every board run of CI (58 runs) | 97.5 % (4,150 of 4,256 lines) against 90 % required | `make sim-coverage` on 712e426 |
 | Netlist smoke test: the board testbench on the whole design's netlist | pass, 32 frames bit-exact at 96 crossings at slot 5 with a core reset requested over Ethernet (5fd0e9a); a planted LUT fault fails 11 frames (9708e33) | `make sim-netlist` (runs/netlist_smoke) |
 | Register handshake and replay rule model checks | pass, 171,856 and 428,982 states, 11 and 8 planted faults caught | `make model` (runs/model_check, runs/model_replay) |
 | Planted faults (tests/mutations.tsv) | 11 active rows, all caught (row 14, the zero-row rewrite of the lanes, caught with random block RAM contents); row 8 equivalent, rows 1 and 6 retired | `make mutation-check` |
@@ -235,8 +235,8 @@ Missed targets, failing tests and parts not yet built, each with its reason.
     meet in one register are not found. Its listed rows rest on reasons it cannot verify, some of
     them on asynchronous reset paths that nextpnr does not time (the Ethernet reset row, the core
     registers' read gate after a timing reset). A `CLOCK_STATUS` read can show a mixed bit shift.
-22. The line coverage table of the verification manual and its README figure come from 0e74ba1,
-    before the changes of this release.
+22. The table of uncovered lines in the verification manual comes from 0e74ba1, before the changes
+    of this release; the coverage figure of the status table is that of 712e426.
 23. Four reset-domain crossings are open, with no mend and no reason that holds (the clock and
     reset plan, Open reset-domain crossings; `make reset-crossing-check` prints them and does not
     fail on them): the Ethernet-domain registers that load from logic of the Ethernet reset, which
