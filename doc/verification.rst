@@ -416,83 +416,76 @@ Coverage
 --------
 
 ``make sim-coverage`` builds the testbench with Verilator line coverage and makes every board run
-that CI makes: the 14 cases, 8 scenarios and 7 schedule moves of ``sim-ci``, the 15 cases of ``sim-eth`` and the 6 of
-``sim-board``. They run four at a time (``SIM_COVERAGE_JOBS``) with a time-out of 1,800 s each,
-and every run writes its own coverage file. ``sim/tb/coverage_report.py`` merges the files with
-``verilator_coverage`` and reports the share of lines covered in ``rtl/`` by file and by folder.
-Lines in ``sim/`` are excluded, and the lines not covered are listed in
-``build/sim/coverage/uncovered.txt``. The target fails, and names each failure once at the end,
-when a run does not pass (the listed miss ``dr12_accept_burst`` only has to finish), when a run
-wrote no coverage file because it crashed or timed out, when the merge fails, or when the figure is
-below 90 %. Each of these was seen to fail on a copy of the run folders with one coverage file
-removed, one verdict changed to a failure, one run missing, a coverage file replaced by text, and
-a minimum of 99 %.
+that CI makes: the 14 cases, 8 scenarios and 7 schedule moves of ``sim-ci``, the 17 cases of
+``sim-eth``, the 8 of ``sim-board`` and the 4 seeds of ``sim-random-start``. They run four at a
+time (``SIM_COVERAGE_JOBS``) with a time-out of 1,800 s each, and every run writes its own coverage
+file. ``sim/tb/coverage_report.py`` merges the files with ``verilator_coverage`` and reports the
+share of lines covered in ``rtl/`` by file and by folder. Lines in ``sim/`` are excluded, and the
+lines not covered are listed in ``build/sim/coverage/uncovered.txt``. The target fails, and names
+each failure once at the end, when a run does not pass, when a run wrote no coverage file because
+it crashed or timed out, when the merge fails, or when the figure is below 90 %. Each of these was
+seen to fail on a copy of the run folders with one coverage file removed, one verdict changed to a
+failure, one run missing, a coverage file replaced by text, and a minimum of 99 %.
 
 ================== ===================== ===================== =====================
 Folder             sim-ci runs only,     all board runs,       all board runs,
-                   1283254               1283254               0e74ba1
+                   1283254               0e74ba1               ab6d11f
 ================== ===================== ===================== =====================
-``rtl/bus``        54.5 % (200 of 367)   94.3 % (346 of 367)   98.6 % (362 of 367)
-``rtl/clock``      92.0 % (231 of 251)   95.6 % (240 of 251)   96.4 % (242 of 251)
-``rtl/core``       93.0 % (1312 of 1411) 94.5 % (1333 of 1411) 94.7 % (1336 of 1411)
-``rtl/eth``        47.1 % (396 of 841)   96.6 % (812 of 841)   99.2 % (834 of 841)
-``rtl/link``       98.7 % (370 of 375)   99.7 % (374 of 375)   99.7 % (374 of 375)
-``rtl/output``     94.8 % (218 of 230)   94.8 % (218 of 230)   94.8 % (218 of 230)
+``rtl/bus``        54.5 % (200 of 367)   98.6 % (362 of 367)   98.7 % (394 of 399)
+``rtl/clock``      92.0 % (231 of 251)   96.4 % (242 of 251)   98.0 % (247 of 252)
+``rtl/core``       93.0 % (1312 of 1411) 94.7 % (1336 of 1411) 95.0 % (1388 of 1461)
+``rtl/eth``        47.1 % (396 of 841)   99.2 % (834 of 841)   99.4 % (844 of 849)
+``rtl/link``       98.7 % (370 of 375)   99.7 % (374 of 375)   99.7 % (333 of 334)
+``rtl/output``     94.8 % (218 of 230)   94.8 % (218 of 230)   96.2 % (225 of 234)
 ``rtl/playback``   73.6 % (206 of 280)   98.6 % (276 of 280)   98.6 % (276 of 280)
-``rtl/readout``    73.6 % (279 of 379)   95.3 % (361 of 379)   96.6 % (366 of 379)
-``rtl/top``        98.0 % (49 of 50)     100 % (50 of 50)      100 % (50 of 50)
-total              77.9 % (3261 of 4184) 95.8 % (4010 of 4184) 97.0 % (4058 of 4184)
+``rtl/readout``    73.6 % (279 of 379)   96.6 % (366 of 379)   99.0 % (397 of 401)
+``rtl/top``        98.0 % (49 of 50)     100 % (50 of 50)      100 % (46 of 46)
+total              77.9 % (3261 of 4184) 97.0 % (4058 of 4184) 97.5 % (4150 of 4256)
 ================== ===================== ===================== =====================
 
-The first column counts the 22 runs of ``sim-ci`` alone, as the target did before, the second all
-42 board runs of that commit, and the third the 43 runs with ``eth_register_map``. The run of
-0e74ba1 took 1,178 s of wall time on a shared machine.
+The first column counts the 22 runs of ``sim-ci`` alone, as the target did at first, the second
+the 43 board runs of 0e74ba1, and the third the 58 runs of ab6d11f, which took 441 s of wall time
+eight at a time.
 
-The 126 lines not covered at 0e74ba1 fall into the groups below. No line is excluded from the
-count.
+The 106 lines not covered at ab6d11f fall into the groups below. No line is excluded from the count.
 
 ============================================ ========================================================
 Lines                                        Reason
 ============================================ ========================================================
-``output_framer.sv`` 200–252,                functions that build constant tables, evaluated when the
+``output_framer.sv`` 217–269,                functions that build constant tables, evaluated when the
 ``magnitude.sv`` 181–188, ``output_lane.sv`` design is elaborated and never at run time
 38–39 and 153–158, ``event_image.sv``
-274–279, ``energy_sums.sv`` 77–80
+305–310, ``settings.sv`` 63–65,
+``energy_sums.sv`` 77–80
 ``magnitude.sv`` 63–67, ``energy_sums.sv``   return statements of functions that run in every event
 61                                           (``high_square``, ``saturated``) and whose results every
                                              case compares with the model, which Verilator does not
                                              mark hit
 ``output_framer.sv`` 88–89                   pileup field of the sixteen-jet release (``PILEUP`` is
                                              0)
-``energy_sums.sv`` 315, ``sorter.sv`` 60     branch of a test on two parameters that is constant in
-                                             this build
-``core_registers.sv`` 246–249                read of the core's own accept counters, shadowed by the
+``energy_sums.sv`` 315, ``sorter.sv`` 60,    branch of a test on parameters that is constant in this
+``event_image.sv`` 281–282                   build
+``core_registers.sv`` 271–274                read of the core's own accept counters, shadowed by the
                                              readout decode of 0x0126 to 0x0129
 ``register_bus.sv`` 367,                     ``default`` arms of state machines whose every state is
 ``register_protocol.sv`` 460,                named, which a board cannot reach
-``rgmii_receive.sv`` 176,
+``rgmii_receive.sv`` 185,
 ``rgmii_transmit.sv`` 119,
-``transmit_arbiter.sv`` 271,
-``link_receiver.sv`` 582,
-``record_sender.sv`` 186–187
-``rgmii_transmit.sv`` 89–90                  TX_ER for a frame source that stalls within a frame,
-                                             which the transmit arbiter never does
-``timing_unit.sv`` 54                        slot 0 for a geographic address of 36 or more, which no
-                                             slot of the crate has
-``reset_control.sv`` 97–103                  not driven: ``RESET_CONTROL`` bit 5 holds
+``transmit_arbiter.sv`` 277,
+``link_receiver.sv`` 511
+``rgmii_receive.sv`` 164                     not driven: a byte other than the preamble or the SFD
+                                             before the SFD
+``timing_receiver.sv`` 73                    not driven: a reference phase error
+``reset_control.sv`` 102–103                 not driven: ``RESET_CONTROL`` bit 5 holds
                                              ``phy_reset_n`` low for 10 ms, too long for a board run
-``reset_control.sv`` 237,                    not driven: a new core hold during its release, and
-``pll_supervisor.sv`` 55–57                  holdover asserted while PLL_R still reports lock
-``timing_unit.sv`` 49–50, 95, 180 and 211    not driven: ``SLOT_OVERRIDE`` enabled, a reference phase
-                                             error, a BCR whose frame cycle is below ``INPUT_DELAY``,
-                                             and a marker slot read 0
-``event_image.sv`` 250–251,                  not driven: a row missing at its read
-``spy_capture.sv`` 128
+``pll_supervisor.sv`` 55–57                  not driven: holdover asserted while PLL_R still reports
+                                             lock
+``spy_capture.sv`` 128                       not driven: a row missing at its read
 ``playback_source.sv`` 54–55,                not driven: timing lost during playback, and the spy
 ``spy_capture.sv`` 48                        armed by an own accept (``SPY_CONTROL`` bit 2)
-``record_sender.sv`` 126–132 and 217–220,    not driven: records flushed by an Ethernet reset, and a
-``accept_copy.sv`` 199                       drop at the commit of a copy with drops pending
-``output_lane.sv`` 106 and 375–379           not driven: an output phase error and a schedule jump
+``record_sender.sv`` 150–153                 not driven on the board: records flushed by an Ethernet
+                                             reset, which the readout unit test drives
+``output_lane.sv`` 106                       not driven: an output phase error
 ============================================ ========================================================
 
 Running

@@ -96,7 +96,7 @@ CI run named in the last row.
 | Board cases: records, DR-3, DR-12 burst, spy, playback (32 events loaded over Ethernet), DR-7 and DR-11 holdover, accepts through a core reset, `SLOT_OVERRIDE` written in mid-orbit | pass, 8 of 8; DR-12 sustains 68.38 kHz (known issue 9) | `make sim-board` |
 | No unknown control output after reset (Icarus) | pass | `make sim-icarus` |
 | Power-on from random flip-flop start values: the first query and frames after the power-on reset, `RX_DROPPED`, jets in every η row | pass, 4 seeds | `make sim-random-start` |
-| Reset-domain crossings of the synthesized design against the clock and reset plan | pass, 161 crossings, every one listed with its reason except 25 open ones of 530 cells (known issue 23); dropping a listed row fails | `make reset-crossing-check` |
+| Reset-domain crossings of the synthesized design against the clock and reset plan | pass, 161 crossings, every one listed with its reason except 25 open ones of 530 cells (known issue 22); dropping a listed row fails | `make reset-crossing-check` |
 | Documents parse without a docutils warning | pass, 15 documents | `make doc-check` |
 | Line coverage of the RTL over every board run of CI (58 runs) | 97.5 % (4,150 of 4,256 lines) against 90 % required | `make sim-coverage` on 712e426 |
 | Netlist smoke test: the board testbench on the whole design's netlist | pass, 32 frames bit-exact at 96 crossings at slot 5 with a core reset requested over Ethernet (5fd0e9a); a planted LUT fault fails 11 frames (9708e33) | `make sim-netlist` (runs/netlist_smoke) |
@@ -235,9 +235,7 @@ Missed targets, failing tests and parts not yet built, each with its reason.
     meet in one register are not found. Its listed rows rest on reasons it cannot verify, some of
     them on asynchronous reset paths that nextpnr does not time (the Ethernet reset row, the core
     registers' read gate after a timing reset). A `CLOCK_STATUS` read can show a mixed bit shift.
-22. The table of uncovered lines in the verification manual comes from 0e74ba1, before the changes
-    of this release; the coverage figure of the status table is that of 712e426.
-23. Four reset-domain crossings are open, with no mend and no reason that holds (the clock and
+22. Four reset-domain crossings are open, with no mend and no reason that holds (the clock and
     reset plan, Open reset-domain crossings; `make reset-crossing-check` prints them and does not
     fail on them): the Ethernet-domain registers that load from logic of the Ethernet reset, which
     are whole only if the path from its hold flip-flop through the set/reset pins settles within one
