@@ -407,6 +407,14 @@ core_reset            accept_copy.sv                                    The requ
                                                                         the request and the copy, so a record is committed only
                                                                         from values loaded after the reset, and the check drop
                                                                         count is used only by that commit.
+timing_reset          accept_copy.sv                                    A timing reset at the start of a copy can load part of the
+                                                                        cleared accept count into the header. The copy samples the
+                                                                        reset on the edge after its start, when it is still
+                                                                        asserted if it met the start, and a copy that sees it is
+                                                                        discarded at its check, so a torn accept number is never
+                                                                        committed. The core hold after a lock loss of PLL_R does
+                                                                        not bound this, because a lock pulse shorter than an
+                                                                        Ethernet period asserts the timing reset alone.
 core_reset            g_readout.readout.derandomizer.g_bank[*].memory   The copy writes only the slot after the last committed
                                                                         record, which the sender has not reached. The pointer
                                                                         moves only when a copy that wrote every word of the slot
@@ -484,12 +492,6 @@ eth_reset             none                 g_playback.*.playback_memory.*       
                                                                                          write enable of the playback memory is cleared by
                                                                                          the Ethernet reset, so a write cut by it can load
                                                                                          part of a word.
-timing_reset          none                 accept_copy.sv                                A timing reset at the start of a copy can load
-                                                                                         part of a cleared accept count into the header.
-                                                                                         The copy commits 112 cycles after the accept, and
-                                                                                         the core hold that follows a PLL_R lock loss is
-                                                                                         expected to cut it first, but that bound has not
-                                                                                         been shown.
 core_reset            none                 output_lane.sv                                The gearbox, reset only with the divider, takes
                                                                                          its push, filler and data choices from registers
                                                                                          of the output reset. An output reset at a lane

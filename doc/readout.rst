@@ -156,6 +156,13 @@ in the same way, and a record carries the own count with its accept included, ta
 before the count moves. The other L1A pulses come from the timing receiver and count at once. Every accept counter stops at
 0xFFFFFFFF.
 
+The copy takes that accept number from the counters at its start, so a timing reset in that cycle
+can load part of the counter's clear into the header. The copy samples ``timing_reset`` on the edge
+after every start, when the reset is still asserted if it met the start, and a copy that sees it is
+discarded at its check like one whose slot was overwritten. A timing reset follows a lock loss of
+PLL_R, which is normally followed by a core hold within the copy, but a lock pulse too short for
+the clock controller's synchronizer asserts the timing reset alone.
+
 Test
 ----
 

@@ -796,6 +796,8 @@ the accepted crossing and the results are final, and the copy to the derandomize
 within 2 cycles. Otherwise the accept is counted as lost. An event without a good link has no tag,
 so an own accept of it is counted as lost. At the end of the copy the tag is checked
 again, and if the slot was overwritten in the meantime the record is discarded and counted as lost.
+A copy that starts in a cycle in which the timing reset asserts is discarded and counted as lost in
+the same way, because its accept number can hold part of the counter's clear.
 A record is committed to the derandomizer only after that check, so a copy cut by a core reset
 is never sent and its accept also counts as lost. The derandomizer pointers are not cleared by a
 core reset, and records already committed are still sent.
@@ -816,7 +818,7 @@ before the slot is overwritten.
 The four accept counters are kept in the readout on the core clock. They are reset with the timing
 receiver (the power-on reset and a loss of lock of PLL_R) and not by a core reset, and the readout's
 core decoder answers for them. ``ACCEPT_LOST_COUNT`` counts a lookup miss, an accept during a copy,
-a slot overwritten during the copy and a copy cut by a core reset. The last is seen when the copier
+a slot overwritten during the copy, a copy started at a timing reset and a copy cut by a core reset. The last is seen when the copier
 falls idle with a copy neither committed nor discarded.
 
 Derandomizer and rate

@@ -7,6 +7,7 @@ module accept_copy #(
   input  logic         core_clock,
   input  logic         core_reset,
   input  logic         core_power_on_reset,
+  input  logic         timing_reset,
 
   input  logic         l1a_own,
   input  logic [11:0]  l1a_crossing,
@@ -61,6 +62,7 @@ module accept_copy #(
 
   // decision: lost on a miss or an overlap, dropped when the derandomizer cannot take it
   logic       copying, tail, checking, checked, settled, check_passed, copy_commit, hit, full;
+  logic       timing_reset_sampled, start_torn, check_torn;
   logic [3:0] hit_slot;
   logic [3:0] occupancy_next;
   logic [3:0] write_pointer;
@@ -151,11 +153,27 @@ module accept_copy #(
       checking     <= tail;
       checked      <= checking;
       settled      <= checked;
-      if (checking) check_passed <= check_final;
+      if (checking) check_passed <= check_final && !check_torn;
       word_valid   <= {word_valid[2:0], copying};
       record_write <= word_valid[3];
       copy_commit  <= settled && check_passed;
       copy_discard <= settled && !check_passed;
+    end
+
+  // A timing reset clears the accept counters at any point of a cycle, so the accept number
+  // that a copy takes at its start can be torn. The reset is sampled once on the edge after the
+  // start, when it is still asserted if it met that start, and such a copy is discarded.
+  /* verilator lint_off SYNCASYNCNET */
+  always_ff @(posedge core_clock) timing_reset_sampled <= timing_reset;
+  /* verilator lint_on SYNCASYNCNET */
+
+  always_ff @(posedge core_clock or posedge core_reset)
+    if (core_reset) begin
+      start_torn <= 1'b0;
+      check_torn <= 1'b0;
+    end else begin
+      if (copying && word == 7'd1) start_torn <= timing_reset_sampled;
+      if (copying && word == 7'(RECORD_WORDS - 1)) check_torn <= start_torn;
     end
 
   // A drop stays in drops_pending until the record that carries it is committed. A copy that

@@ -128,6 +128,7 @@ module readout_top #(
     .core_clock,
     .core_reset,
     .core_power_on_reset,
+    .timing_reset,
     .l1a_own,
     .l1a_crossing,
     .readout_enable,

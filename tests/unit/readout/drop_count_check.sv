@@ -1,6 +1,7 @@
 module drop_count_check (
   input logic         core_clock,
   input logic         core_reset,
+  input logic         timing_reset,
   input logic         l1a_own,
   input logic [11:0]  l1a_crossing,
   input logic         readout_enable,
