@@ -460,6 +460,12 @@ eth_reset             ethernet.filter.*                                 Buffer f
                                                                         buffer marked full, and the reset marks both buffers free.
                                                                         A kept frame writes them before its commit marks the
                                                                         buffer full.
+eth_reset             g_playback.*.playback_memory.*                    The window samples a write once outside the reset, with
+                                                                        its address and data, and every RAM of the memory writes a
+                                                                        cycle later from that one flip-flop, so a write that the
+                                                                        reset cuts is done by all of them or by none. A reset that
+                                                                        can tear the address or data stage holds the write enable
+                                                                        low at that sample.
 eth_reset             ethernet.arbiter.buffer                           The reset empties the transmit FIFO, so an entry is read
                                                                         only after a push since the release.
 eth_reset             ethernet.icmp.packet                              The reset clears a pending reply and the kept echo
@@ -488,10 +494,6 @@ eth_reset             power_on_reset       bus.requester[*].handshake.*,        
                                            jet_board_top.sv:*, phy_reset_n,              set/reset pins and the logic to them settles
                                            g_readout.readout.eth_registers.*             within one Ethernet period. nextpnr does not time
                                                                                          that path, and the registers are not yet mended.
-eth_reset             none                 g_playback.*.playback_memory.*                As for the Ethernet-domain registers above. The
-                                                                                         write enable of the playback memory is cleared by
-                                                                                         the Ethernet reset, so a write cut by it can load
-                                                                                         part of a word.
 core_reset            none                 output_lane.sv                                The gearbox, reset only with the divider, takes
                                                                                          its push, filler and data choices from registers
                                                                                          of the output reset. An output reset at a lane

@@ -61,13 +61,26 @@ module memory_window (
 
   assign tower_word = offset0 - {4'd0, slot0, 5'd0};
 
-  assign playback_write       = valid0 && write0 && !spy0;
-  assign playback_address     = offset0[11:0];
-  assign playback_write_data  = data0;
   assign spy_address          = tower_word[11:0];
   assign result_address       = {slot0, offset0[4:0]};
+
+  // An Ethernet reset clears valid0 at any point of a cycle, and the 24 RAMs of the playback
+  // memory would each see their write enable fall at a different time. The write is therefore
+  // sampled once outside the reset, with its address and data, and every RAM writes a cycle
+  // later from that one flip-flop, so a write that the reset cuts is done by all or by none.
+  logic        write1;
+  logic [13:0] write_offset1;
+
+  always_ff @(posedge eth_clock) begin
+    write1              <= valid0 && write0 && !spy0;
+    write_offset1       <= offset0;
+    playback_write_data <= data0;
+  end
+
+  assign playback_write = write1;
+  assign playback_address = write1 ? write_offset1[11:0] : offset0[11:0];
   for (genvar bank = 0; bank < 3; bank++) begin : g_bank
-    assign playback_bank_enable[bank] = offset0[13:12] == 2'(bank);
+    assign playback_bank_enable[bank] = write_offset1[13:12] == 2'(bank);
   end
 
   always_ff @(posedge eth_clock) begin
