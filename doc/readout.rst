@@ -159,7 +159,8 @@ before the count moves. The other L1A pulses come from the timing receiver and c
 The copy takes that accept number from the counters at its start, so a timing reset in that cycle
 can load part of the counter's clear into the header. The copy samples ``timing_reset`` on the edge
 after every start, when the reset is still asserted if it met the start, and a copy that sees it is
-discarded at its check like one whose slot was overwritten. A timing reset follows a lock loss of
+discarded at its check like one whose slot was overwritten. A copy that started before a timing
+reset is not among the copies in flight that the counters keep, so its end takes none off. A timing reset follows a lock loss of
 PLL_R, which is normally followed by a core hold within the copy, but a lock pulse too short for
 the clock controller's synchronizer asserts the timing reset alone.
 
@@ -195,37 +196,40 @@ the start, and on one that does not hand a discarded record's count to the copy 
 is bounded, so only what can happen within 32 cycles of the power-on reset is covered: no third
 copy, no full pointer wrap and no saturated count.
 
-=============== ======================================================================
-Case            Contents
-=============== ======================================================================
-``offsets``     offsets 399, 400, 401, 402 and 540 read out, 560 lost at the end check,
-                600 lost at the lookup, an accept of a crossing that is not own with each
-``mismatch``    register offset one off the true offset both ways, orbit wrap, an event
-                without a good link, readout disabled, a counter clear
-``window``      input latency 330: offset 399 read out, 380 lost (results not final)
-``burst``       four own accepts 36 crossings apart, all read out; own accepts 1 and
-                35 crossings after one being copied, both lost
-``full``        sender held: eight records, three dropped, the next record carries three;
-                a destination written during the hold applies from the second record
-``core_reset``  core reset in a copy, an L1A during a reset, accesses in the first cycle
-                after each reset
-``eth_reset``   Ethernet reset with a datagram on the wire and two waiting, an accept
-                dropped during the reset, the next record carries four and the one loaded
-                while it is in the MAC none, an access in the first cycle after the reset
-``drops``       sender held, own accepts on eleven consecutive own crossings: eight records
-                and three dropped, the first while the eighth is checked; after the drain
-                a record carrying three and one copied in its check carrying none
-``eth_flush``   as ``drops`` with fourteen accepts and an Ethernet reset that flushes the
-                eight waiting records while the eleventh and twelfth are dropped; the next
-                record carries twelve and the one copied in its check none
-``discard``     two drops in an Ethernet reset, a copy discarded at its tag check with the
-                next own accept copied during that check (it carries both), then a drop
-                carried past a copy cut by a core reset
-``random``      four rounds of six own accepts on random own crossings at a random offset,
-                with accepts of other crossings between them, slot 29, input latency 40
-``rate``        eight records held and then sent back to back through the board's
-                transmit path
-=============== ======================================================================
+================ ======================================================================
+Case             Contents
+================ ======================================================================
+``offsets``      offsets 399, 400, 401, 402 and 540 read out, 560 lost at the end check,
+                 600 lost at the lookup, an accept of a crossing that is not own with each
+``mismatch``     register offset one off the true offset both ways, orbit wrap, an event
+                 without a good link, readout disabled, a counter clear
+``window``       input latency 330: offset 399 read out, 380 lost (results not final)
+``burst``        four own accepts 36 crossings apart, all read out; own accepts 1 and
+                 35 crossings after one being copied, both lost
+``full``         sender held: eight records, three dropped, the next record carries three;
+                 a destination written during the hold applies from the second record
+``core_reset``   core reset in a copy, an L1A during a reset, accesses in the first cycle
+                 after each reset
+``timing_reset`` timing reset in the cycle of a copy start: that record discarded and
+                 counted as lost with the counters restarted, the records before and after
+                 it sent
+``eth_reset``    Ethernet reset with a datagram on the wire and two waiting, an accept
+                 dropped during the reset, the next record carries four and the one loaded
+                 while it is in the MAC none, an access in the first cycle after the reset
+``drops``        sender held, own accepts on eleven consecutive own crossings: eight records
+                 and three dropped, the first while the eighth is checked; after the drain
+                 a record carrying three and one copied in its check carrying none
+``eth_flush``    as ``drops`` with fourteen accepts and an Ethernet reset that flushes the
+                 eight waiting records while the eleventh and twelfth are dropped; the next
+                 record carries twelve and the one copied in its check none
+``discard``      two drops in an Ethernet reset, a copy discarded at its tag check with the
+                 next own accept copied during that check (it carries both), then a drop
+                 carried past a copy cut by a core reset
+``random``       four rounds of six own accepts on random own crossings at a random offset,
+                 with accepts of other crossings between them, slot 29, input latency 40
+``rate``         eight records held and then sent back to back through the board's
+                 transmit path
+================ ======================================================================
 
 In the ``rate`` case every frame is checked for its preamble, FCS, source addresses, IPv4 header
 checksum and lengths before its datagram is compared like the others. Each record must start at

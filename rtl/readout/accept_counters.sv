@@ -38,16 +38,19 @@ module accept_counters (
         {l1a_own, lookup_lost, copy_start, copy_busy, copy_discard};
 
   // A copy cut by a core reset never reports its end: the copier falls idle with copies
-  // still in flight. Two can be in flight while one is checked and the next has started.
-  logic [1:0] in_flight;
-  logic       copy_cut;
+  // still in flight. Two can be in flight while one is checked and the next has started. A copy
+  // that started before a timing reset is not counted, so its end takes nothing off.
+  logic [1:0] in_flight, in_flight_started;
+  logic       copy_cut, copy_ended;
 
   assign copy_cut = in_flight != 2'd0 && !copy_busy_held && !commit_held && !copy_discard_held;
+  assign in_flight_started = in_flight + 2'(copy_start_held);
+  assign copy_ended = (commit_held || copy_discard_held) && in_flight_started != 2'd0;
 
   always_ff @(posedge core_clock or posedge timing_reset)
     if (timing_reset) in_flight <= 2'd0;
     else if (copy_cut) in_flight <= 2'd0;
-    else in_flight <= in_flight + 2'(copy_start_held) - 2'(commit_held || copy_discard_held);
+    else in_flight <= in_flight_started - 2'(copy_ended);
 
   // lost accepts are summed a cycle before they are counted
   logic [1:0] lost_increment;

@@ -95,6 +95,7 @@ class Case:
         self.reads = []
         self.cuts = 0
         self.blocked = {"core": False, "eth": False}
+        self.timing_reset_cycles = None
 
     # script commands
     def own(self, after):
@@ -203,6 +204,13 @@ class Case:
         self.reads.append(("core", address, self.register(address), label))
         self.now = last + 2
 
+    def timing_reset_at_start(self, cycles):
+        """A timing reset asserted in the cycle of the next copy start: the counters are cleared,
+        and that copy is discarded and counted as lost."""
+        self.advance(self.now)
+        self.timing_reset_cycles = cycles
+        self.lines.append(f"timing_reset_at_start {cycles}")
+
     def eth_reset(self, cycles, address, label):
         first = self.now + 1
         release = first + cycles * ETH_NS / CORE_NS
@@ -302,6 +310,10 @@ class Case:
             return
         if age + COPY >= OVERWRITE:
             self.counts["lost"] += 1
+            return
+        if self.timing_reset_cycles is not None:
+            self.timing_reset_cycles = None
+            self.counts = {"accept": 0, "own": 0, "lost": 1, "unmatched": 0}
             return
         # the sender takes the destination when it loads a record, at once when it is idle
         destination = None if self.outstanding else dict(self.destination)
@@ -481,6 +493,25 @@ def core_reset_case():
     return case
 
 
+def timing_reset_case():
+    """A timing reset in the cycle of a copy start, which can tear the accept number that the
+    copy takes: the record is discarded and counted as lost, the counters restart from 0, and the
+    records before and after it are sent."""
+    case = Case("timing_reset", start=100, slot=4)
+    setup(case)
+    crossing = case.own(130)
+    fire = case.accept(crossing) // 3
+    case.until(fire + 40)
+    fire = case.accept(crossing + 72) // 3
+    case.timing_reset_at_start(20)
+    case.until(fire + 60)
+    fire = case.accept(crossing + 144) // 3
+    case.until(fire + 40)
+    case.drain()
+    read_all(case, "end")
+    return case
+
+
 def eth_reset_case():
     """An Ethernet reset while one record is on the wire and two wait: all three are dropped and
     counted, an accept while the Ethernet domain is not ready is dropped too, and the next record
@@ -641,8 +672,8 @@ def rate_case():
     return case
 
 
-CASES = (offsets_case, mismatch_case, window_case, burst_case, full_case, core_reset_case, eth_reset_case,
-         drops_case, eth_flush_case, discard_case, random_case, rate_case)
+CASES = (offsets_case, mismatch_case, window_case, burst_case, full_case, core_reset_case, timing_reset_case,
+         eth_reset_case, drops_case, eth_flush_case, discard_case, random_case, rate_case)
 
 
 def generate(directory):

@@ -459,6 +459,18 @@ module readout_tb;
         stream_start = cycle + 108;
         valid_from = cycle + 108;
         access(1'b0, 1'b1, 1'b0, int'(second), 0, label);
+      end else if (command == "timing_reset_at_start") begin
+        // a timing reset asserted in the cycle of the next copy start
+        @(posedge core_clock);
+        #1;
+        while (!dut.copy_start) begin
+          @(posedge core_clock);
+          #1;
+        end
+        timing_reset = 1'b1;
+        repeat (int'(first)) @(posedge core_clock);
+        #1;
+        timing_reset = 1'b0;
       end else if (command == "eth_reset") begin
         @(posedge eth_clock);
         #1;
