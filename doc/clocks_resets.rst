@@ -350,7 +350,7 @@ core_reset            timing_reset         accept_counters.sv:*                 
                                                                                        the cycle of a core reset leaves a count that the
                                                                                        cut of the copy clears a cycle later into the lost
                                                                                        accepts.
-core_reset            eth_reset            register_bus.sv:*                           A read of ``CLOCK_STATUS`` takes the bit phase
+divider_right_reset   eth_reset            register_bus.sv:*                           A read of ``CLOCK_STATUS`` takes the bit phase
                                                                                        measured and the bit shift through a plain bit
                                                                                        synchronizer, as independent status levels. A
                                                                                        read can show a mix of them whenever they change,
@@ -380,9 +380,6 @@ lane_left_reset       power_on_reset       handshake_target.sv:*                
                                                                                        strobe a cycle before that value reaches the last.
 lane_right_reset      power_on_reset       handshake_target.sv:*                       As for the left lane reset.
 phy_receive_reset     power_on_reset       handshake_target.sv:*                       As for the left lane reset.
-divider_right_reset   output_reset         output_lane.sv:*, outputs.lane_side.*       The right divider reset asserts only in the clock
-                                                                                       sequence after HOLD, where the core hold, and
-                                                                                       with it the output reset, is already asserted.
 ====================  ===================  ==========================================  ==================================================
 
 Registers without a reset
@@ -432,6 +429,12 @@ core_reset            g_playback.playback_spy.result_memory,            Played r
 core_reset            outputs.buffer.entries                            During a core reset the gearbox sends K28.5, and frames
                                                                         resume at the second frame start after the release. The
                                                                         framer writes every entry again in the frame before that.
+core_reset            output_lane.sv                                    The phase code has no reset, so the core reset reaches it
+                                                                        on a core edge, and the lane side reads its frame fields
+                                                                        only at the safe slot in the middle of a core cycle. The
+                                                                        phase measurement and the frame schedule take the output
+                                                                        reset from one sample on the lane clock, so the gearbox,
+                                                                        which runs on, reads them only as whole values.
 lane_left_reset       link_receiver.sv                                  The frame fields and check values are loaded at every
                                                                         boundary and read only in the frame that loaded them. The
                                                                         previous crossing is used only while previous_valid is
@@ -494,13 +497,6 @@ eth_reset             power_on_reset       bus.requester[*].handshake.*,        
                                            jet_board_top.sv:*, phy_reset_n,              set/reset pins and the logic to them settles
                                            g_readout.readout.eth_registers.*             within one Ethernet period. nextpnr does not time
                                                                                          that path, and the registers are not yet mended.
-core_reset            none                 output_lane.sv                                The gearbox, reset only with the divider, takes
-                                                                                         its push, filler and data choices from registers
-                                                                                         of the output reset. An output reset at a lane
-                                                                                         edge can leave its fill and running disparity
-                                                                                         partly updated. Registering those choices once in
-                                                                                         the gearbox domain would move the output timing by
-                                                                                         a lane cycle.
 ====================  ===================  ============================================  ==================================================
 
 Routed bounds
@@ -662,9 +658,12 @@ first symbol was encoded for.
 sending. After the release the phase is measured again, the frame position is reloaded and the core
 side must see a whole frame of strobes on schedule, so frames resume at the second frame start after
 the release, not the first. The grid is the same, so the line needs no filler and a receiver stays
-aligned. A right lane reset does not touch the output path. A relock restarts the gearbox with its
-serializers, and after the phase is measured the first frame start is sent. The frame position is
-loaded in the window with k < 4, about 68 core cycles before the frame start at k = 72, so the
+aligned. The phase measurement and the frame schedule take the output reset from one sample on the
+lane clock, so they change only on a lane edge and the gearbox, which runs on, never reads them
+partly cleared. They leave the reset one lane edge after the output reset, and the frame position
+is reloaded from the core side, so the frames keep their times. A right lane reset does not touch
+the output path. A relock restarts the gearbox with its serializers, and after the phase is
+measured the first frame start is sent. The frame position is loaded in the window with k < 4, about 68 core cycles before the frame start at k = 72, so the
 filler comes about 30 idles before that frame, and the receiver model of the testbench realigns 291
 to 311 bits before it. A schedule jump stops the feed in the core cycle of the jump, and the lane
 side completes the frame being sent, so K28.5 follows on the old symbol grid. The jump is seen at

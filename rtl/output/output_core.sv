@@ -97,17 +97,15 @@ module output_core
 
   // phase code for the lane side: {feeding, k < 4, gray(k mod 4), gray(free count mod 4)}
   // Only the free count is sampled on every lane edge; one bit of it changes per core cycle.
-  // The other fields are read on the lane edge that lies in the middle of a core cycle.
+  // The other fields are read on the lane edge that lies in the middle of a core cycle. The
+  // code has no reset, so a core reset reaches it on a core edge and never at that lane edge.
   logic [1:0] free_count;
 
-  always_ff @(posedge core_clock or posedge core_reset) begin
-    if (core_reset) begin
-      free_count <= 2'd0;
-      phase_code <= '0;
-    end else begin
-      free_count <= free_count + 2'd1;
-      phase_code <= {feeding, event_cycle < 7'd4, gray(event_cycle[1:0]), gray(free_count)};
-    end
-  end
+  always_ff @(posedge core_clock or posedge core_reset)
+    if (core_reset) free_count <= 2'd0;
+    else free_count <= free_count + 2'd1;
+
+  always_ff @(posedge core_clock)
+    phase_code <= {feeding, event_cycle < 7'd4, gray(event_cycle[1:0]), gray(free_count)};
 
 endmodule

@@ -54,6 +54,16 @@ module output_lane
     sample_third <= sample_second[1:0];
   end
 
+  // The output reset asserts at any point of a lane cycle, while the gearbox runs on and reads
+  // the schedule. The registers below therefore take it from one sample on the lane clock and
+  // change only on an edge. It is released on an edge, so the sample releases them one edge
+  // after the output reset itself.
+  logic schedule_reset;
+
+  always_ff @(posedge lane_clock or posedge gearbox_reset)
+    if (gearbox_reset) schedule_reset <= 1'b1;
+    else schedule_reset <= output_reset;
+
   // vernier
   logic [4:0] grid_position;
   logic [4:0] grid_next;
@@ -86,8 +96,13 @@ module output_lane
   // the accepted grid is kept until the next output reset (core reset or loss of lock);
   // an inconsistent window is only counted, because re-measuring while running could move
   // the output by a bit when a vernier sample sits on a core edge
-  always_ff @(posedge lane_clock or posedge output_reset) begin
-    if (output_reset) begin
+  always_ff @(posedge lane_clock or posedge gearbox_reset) begin
+    if (gearbox_reset) begin
+      grid_position <= '0;
+      phase_locked <= 1'b0;
+      good_windows <= '0;
+      phase_error_count <= '0;
+    end else if (schedule_reset) begin
       grid_position <= '0;
       phase_locked <= 1'b0;
       good_windows <= '0;
@@ -118,8 +133,13 @@ module output_lane
   logic       held_safe, held_feeding, held_window_zero;
   logic [1:0] held_cycle;
 
-  always_ff @(posedge lane_clock or posedge output_reset) begin
-    if (output_reset) begin
+  always_ff @(posedge lane_clock or posedge gearbox_reset) begin
+    if (gearbox_reset) begin
+      held_safe <= 1'b0;
+      held_feeding <= 1'b0;
+      held_window_zero <= 1'b0;
+      held_cycle <= '0;
+    end else if (schedule_reset) begin
       held_safe <= 1'b0;
       held_feeding <= 1'b0;
       held_window_zero <= 1'b0;
@@ -378,8 +398,23 @@ module output_lane
     if (!phase_locked) mode_next = FILLING;
   end
 
-  always_ff @(posedge lane_clock or posedge output_reset) begin
-    if (output_reset) begin
+  always_ff @(posedge lane_clock or posedge gearbox_reset) begin
+    if (gearbox_reset) begin
+      mode <= FILLING;
+      push_symbol <= '0;
+      last_pushed <= 1'b0;
+      read_address <= '0;
+      upcoming_symbol <= '0;
+      upcoming_bit <= '0;
+      slot_first <= 1'b0;
+      slot_last <= 1'b0;
+      grid_fill <= '0;
+      filler_fill <= '0;
+      schedule_valid <= 1'b0;
+      feeding <= 1'b0;
+      bit_phase <= '0;
+      schedule_jump_count <= '0;
+    end else if (schedule_reset) begin
       mode <= FILLING;
       push_symbol <= '0;
       last_pushed <= 1'b0;
