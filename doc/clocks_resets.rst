@@ -350,7 +350,7 @@ core_reset            timing_reset         accept_counters.sv:*                 
                                                                                        the cycle of a core reset leaves a count that the
                                                                                        cut of the copy clears a cycle later into the lost
                                                                                        accepts.
-core_reset            eth_reset            register_bus.sv:*                           A read of ``CLOCK_STATUS`` takes the bit phase
+divider_right_reset   eth_reset            register_bus.sv:*                           A read of ``CLOCK_STATUS`` takes the bit phase
                                                                                        measured and the bit shift through a plain bit
                                                                                        synchronizer, as independent status levels. A
                                                                                        read can show a mix of them whenever they change,
@@ -380,9 +380,6 @@ lane_left_reset       power_on_reset       handshake_target.sv:*                
                                                                                        strobe a cycle before that value reaches the last.
 lane_right_reset      power_on_reset       handshake_target.sv:*                       As for the left lane reset.
 phy_receive_reset     power_on_reset       handshake_target.sv:*                       As for the left lane reset.
-divider_right_reset   output_reset         output_lane.sv:*, outputs.lane_side.*       The right divider reset asserts only in the clock
-                                                                                       sequence after HOLD, where the core hold, and
-                                                                                       with it the output reset, is already asserted.
 ====================  ===================  ==========================================  ==================================================
 
 Registers without a reset
@@ -407,6 +404,14 @@ core_reset            accept_copy.sv                                    The requ
                                                                         the request and the copy, so a record is committed only
                                                                         from values loaded after the reset, and the check drop
                                                                         count is used only by that commit.
+timing_reset          accept_copy.sv                                    A timing reset at the start of a copy can load part of the
+                                                                        cleared accept count into the header. The copy samples the
+                                                                        reset on the edge after its start, when it is still
+                                                                        asserted if it met the start, and a copy that sees it is
+                                                                        discarded at its check, so a torn accept number is never
+                                                                        committed. The core hold after a lock loss of PLL_R does
+                                                                        not bound this, because a lock pulse shorter than an
+                                                                        Ethernet period asserts the timing reset alone.
 core_reset            g_readout.readout.derandomizer.g_bank[*].memory   The copy writes only the slot after the last committed
                                                                         record, which the sender has not reached. The pointer
                                                                         moves only when a copy that wrote every word of the slot
@@ -424,6 +429,12 @@ core_reset            g_playback.playback_spy.result_memory,            Played r
 core_reset            outputs.buffer.entries                            During a core reset the gearbox sends K28.5, and frames
                                                                         resume at the second frame start after the release. The
                                                                         framer writes every entry again in the frame before that.
+core_reset            output_lane.sv                                    The phase code has no reset, so the core reset reaches it
+                                                                        on a core edge, and the lane side reads its frame fields
+                                                                        only at the safe slot in the middle of a core cycle. The
+                                                                        phase measurement and the frame schedule take the output
+                                                                        reset from one sample on the lane clock, so the gearbox,
+                                                                        which runs on, reads them only as whole values.
 lane_left_reset       link_receiver.sv                                  The frame fields and check values are loaded at every
                                                                         boundary and read only in the frame that loaded them. The
                                                                         previous crossing is used only while previous_valid is
@@ -452,6 +463,12 @@ eth_reset             ethernet.filter.*                                 Buffer f
                                                                         buffer marked full, and the reset marks both buffers free.
                                                                         A kept frame writes them before its commit marks the
                                                                         buffer full.
+eth_reset             g_playback.*.playback_memory.*                    The window samples a write once outside the reset, with
+                                                                        its address and data, and every RAM of the memory writes a
+                                                                        cycle later from that one flip-flop, so a write that the
+                                                                        reset cuts is done by all of them or by none. A reset that
+                                                                        can tear the address or data stage holds the write enable
+                                                                        low at that sample.
 eth_reset             ethernet.arbiter.buffer                           The reset empties the transmit FIFO, so an entry is read
                                                                         only after a push since the release.
 eth_reset             ethernet.icmp.packet                              The reset clears a pending reply and the kept echo
@@ -480,23 +497,6 @@ eth_reset             power_on_reset       bus.requester[*].handshake.*,        
                                            jet_board_top.sv:*, phy_reset_n,              set/reset pins and the logic to them settles
                                            g_readout.readout.eth_registers.*             within one Ethernet period. nextpnr does not time
                                                                                          that path, and the registers are not yet mended.
-eth_reset             none                 g_playback.*.playback_memory.*                As for the Ethernet-domain registers above. The
-                                                                                         write enable of the playback memory is cleared by
-                                                                                         the Ethernet reset, so a write cut by it can load
-                                                                                         part of a word.
-timing_reset          none                 accept_copy.sv                                A timing reset at the start of a copy can load
-                                                                                         part of a cleared accept count into the header.
-                                                                                         The copy commits 112 cycles after the accept, and
-                                                                                         the core hold that follows a PLL_R lock loss is
-                                                                                         expected to cut it first, but that bound has not
-                                                                                         been shown.
-core_reset            none                 output_lane.sv                                The gearbox, reset only with the divider, takes
-                                                                                         its push, filler and data choices from registers
-                                                                                         of the output reset. An output reset at a lane
-                                                                                         edge can leave its fill and running disparity
-                                                                                         partly updated. Registering those choices once in
-                                                                                         the gearbox domain would move the output timing by
-                                                                                         a lane cycle.
 ====================  ===================  ============================================  ==================================================
 
 Routed bounds
@@ -658,9 +658,12 @@ first symbol was encoded for.
 sending. After the release the phase is measured again, the frame position is reloaded and the core
 side must see a whole frame of strobes on schedule, so frames resume at the second frame start after
 the release, not the first. The grid is the same, so the line needs no filler and a receiver stays
-aligned. A right lane reset does not touch the output path. A relock restarts the gearbox with its
-serializers, and after the phase is measured the first frame start is sent. The frame position is
-loaded in the window with k < 4, about 68 core cycles before the frame start at k = 72, so the
+aligned. The phase measurement and the frame schedule take the output reset from one sample on the
+lane clock, so they change only on a lane edge and the gearbox, which runs on, never reads them
+partly cleared. They leave the reset one lane edge after the output reset, and the frame position
+is reloaded from the core side, so the frames keep their times. A right lane reset does not touch
+the output path. A relock restarts the gearbox with its serializers, and after the phase is
+measured the first frame start is sent. The frame position is loaded in the window with k < 4, about 68 core cycles before the frame start at k = 72, so the
 filler comes about 30 idles before that frame, and the receiver model of the testbench realigns 291
 to 311 bits before it. A schedule jump stops the feed in the core cycle of the jump, and the lane
 side completes the frame being sent, so K28.5 follows on the old symbol grid. The jump is seen at
