@@ -96,7 +96,7 @@ CI run named in the last row.
 | Board cases: records, DR-3, DR-12 burst, spy, playback (32 events loaded over Ethernet), DR-7 and DR-11 holdover, accepts through a core reset, `SLOT_OVERRIDE` written in mid-orbit | pass, 8 of 8; DR-12 sustains 68.38 kHz (known issue 9) | `make sim-board` |
 | No unknown control output after reset (Icarus) | pass | `make sim-icarus` |
 | Power-on from random flip-flop start values: the first query and frames after the power-on reset, `RX_DROPPED`, jets in every η row | pass, 4 seeds | `make sim-random-start` |
-| Reset-domain crossings of the synthesized design against the clock and reset plan | pass, 161 crossings, every one listed with its reason except 25 open ones of 530 cells (known issue 22); dropping a listed row fails | `make reset-crossing-check` |
+| Reset-domain crossings of the synthesized design against the clock and reset plan | pass, 157 crossings, every one listed with its reason except 22 open ones of 462 cells, all from the Ethernet reset (known issue 22); dropping a listed row fails | `make reset-crossing-check` |
 | Documents parse without a docutils warning | pass, 15 documents | `make doc-check` |
 | Line coverage of the RTL over every board run of CI (58 runs) | 97.5 % (4,150 of 4,256 lines) against 90 % required | `make sim-coverage` on 712e426 |
 | Netlist smoke test: the board testbench on the whole design's netlist | pass, 32 frames bit-exact at 96 crossings at slot 5 with a core reset requested over Ethernet (5fd0e9a); a planted LUT fault fails 11 frames (9708e33) | `make sim-netlist` (runs/netlist_smoke) |
@@ -235,15 +235,14 @@ Missed targets, failing tests and parts not yet built, each with its reason.
     meet in one register are not found. Its listed rows rest on reasons it cannot verify, some of
     them on asynchronous reset paths that nextpnr does not time (the Ethernet reset row, the core
     registers' read gate after a timing reset). A `CLOCK_STATUS` read can show a mixed bit shift.
-22. Four reset-domain crossings are open, with no mend and no reason that holds (the clock and
-    reset plan, Open reset-domain crossings; `make reset-crossing-check` prints them and does not
-    fail on them): the Ethernet-domain registers that load from logic of the Ethernet reset, which
-    are whole only if the path from its hold flip-flop through the set/reset pins settles within one
-    Ethernet period, which nextpnr does not time (482 cells); the playback memory, whose write
-    enable the Ethernet reset clears (24 cells); the record header's accept count, torn by a timing
-    reset at the start of a copy unless the core hold after a PLL_R lock loss always cuts the copy
-    first, which has not been shown (32 cells); and the output gearbox's fill and running disparity,
-    which an output reset at a lane edge can leave partly updated, where the mend would move the
-    output timing by a lane cycle (12 cells). The reasons of the argued rows come from reading the
-    RTL, and several rows match whole units by wildcard, so a new crossing inside such a unit passes
-    under that unit's reason.
+22. The Ethernet-domain registers that load from logic of the Ethernet reset (22 crossings, 462
+    cells) have no mend and no reason that holds (the clock and reset plan, Open reset-domain
+    crossings; `make reset-crossing-check` prints them and does not fail on them). They are whole
+    only if the path from the reset's hold flip-flop through the set/reset pins settles within one
+    Ethernet period, which nextpnr does not time. The argued row of the playback memory also rests
+    on the Ethernet reset holding its address register for its whole assertion. The reasons of the
+    argued rows come from reading the RTL, and several rows match whole units by wildcard, so a new
+    crossing inside such a unit passes under that unit's reason. The output schedule can still
+    reload, in the one or two lane edges before its sampled reset acts, from a phase code of partly
+    cleared core registers; the value is whole but can move the idle grid, so a filler may follow
+    the release. The timing reset comes from the PLL_R lock output through a LUT, which can glitch.
