@@ -87,7 +87,7 @@ CI run named in the last row.
 | Ethernet MAC side alone (receive, filter, ARP, ICMP, UDP transmit, MDIO, resets, ±100 and ±200 ppm) | pass, every planted checker fault caught | `make eth-test` |
 | Register protocol, bus and handshakes alone (replay and handshake counterexamples, resets of every domain) | pass, 265,109 checks; the handshake target alone synthesized without a reset-domain crossing | `make bus-test` |
 | Host package against a fake board | pass, 30 tests | `make host-test` |
-| Readout alone, the accept counter proof and the drop-count check | pass, 12 cases in Verilator and Icarus (drops on consecutive own crossings, a flush by an Ethernet reset, a discarded copy), 11 planted checker faults caught; a record every 1,828 Ethernet cycles (14.624 µs) through the board's arbiter and MAC; k-induction proof that no accept counter wraps; bounded check (32 cycles) that every drop is carried by exactly one record | `make readout-test` |
+| Readout alone, the accept counter proof and the drop-count check | pass, 13 cases in Verilator and Icarus (drops on consecutive own crossings, a flush by an Ethernet reset, a discarded copy, a timing reset at a copy start), 11 planted checker faults caught; a record every 1,828 Ethernet cycles (14.624 µs) through the board's arbiter and MAC; k-induction proof that no accept counter wraps; bounded check (32 cycles) that every drop is carried by exactly one record | `make readout-test` |
 | Playback and spy alone with the real event image | pass, 87,678 checks, 15 planted faults caught | `make playback-test` |
 | DP16KD simulation model (widths 1 to 36, both register modes, write modes) | pass, 448,000 checks on 62 settings, 4 planted faults caught (one lets the DOA half of a 36-bit read bypass the output register); the playback, spy and readout memories match their netlists with 2,624 output registers moved in the design | `make memory-model-test` |
 | Clocks, output path, holdover (six scenarios, 23 planted faults), seven clock tree delays | pass; loss to first error frame 2.30 µs (bound 4.19), switch back 2.11 µs (bound 3.20) | `make clocking-test` |
@@ -223,7 +223,8 @@ Missed targets, failing tests and parts not yet built, each with its reason.
     strobe, and on at most one own accept per crossing. The zero-margin hand-over between a copy
     and the check of the one before is checked only by the bounded proof of 32 cycles (two copies,
     no saturated count). No board case runs the first drop case of the readout tests with a
-    running sender.
+    running sender. If a copy started before a timing reset ends just after a new copy has started,
+    and a core reset then cuts the new copy, that copy's loss is not counted.
 20. The random-start runs (`make sim-random-start`) start about 90 flip-flops of the reset tree
     deasserted from the testbench, by a list of hierarchical paths kept by hand, because in
     simulation a reset flip-flop that starts asserted gives the resets behind it no edge, which the
