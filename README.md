@@ -108,7 +108,7 @@ CI run named in the last row.
 | Whole design, every clock met | **not met**, no whole-design timing figure (nothing routes) | known issue 1 |
 | Real-time path alone, release seeds 1 to 4 (static placer, floorplan, no allow-fail) | not met: core 116.25, 116.17, 103.08 and 101.32 MHz of 120.24; lane left 159.13, 160.23, 154.97, 149.30 and lane right 152.53, 148.81, 148.04, 152.63 of 150.31; Ethernet 150.15 to 181.09 of 125; no hold violation; seed 1 packed | runs/release_final (commit 0effa50, before the area work) |
 | Units alone at a third above their clocks | met on at least three of four seeds each: lanes 170.3 to 182.9, event image 245.5 to 267.5, sorter 197.0 to 205.3, sums 180.2 to 189.6, framer 183.6 to 197.8, link receiver pair with its decode table 205.9 to 216.6 (seed 1 199.4), Ethernet side 168.7 to 181.5 (rx 195.4 to 220.8), register bus 168.7 to 177.9, core registers 189.0 to 197.6, lane registers 200.2 to 207.3, readout core 166.8 to 171.9 and Ethernet 178.5 to 199.6 (seed 4 164.7 of 166), clock control 198.3 and 200.4 (two seeds), timing unit 174.5 and 170.0 (two seeds); playback Ethernet 159.2 on seed 4 | runs/lane_area, link_area, settings_ram, ooc_readout, timing_receiver, timing_core, ooc_eth, ooc_bus, lane_counters, ooc_playback (each names its commit) |
-| `make test` on a clean clone with an empty HOME | 27 passed, 0 failed in 16 min 0 s | commit ab6d11f |
+| `make test` on a clean clone with an empty HOME | 27 passed, 0 failed in 15 min 15 s | commit 86dd781 |
 
 ## Known issues
 
