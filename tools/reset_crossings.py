@@ -23,11 +23,12 @@ A crossing is named by its destination register (by its source file when it has 
 (the first reset of the plan's Resets table that it asserts) and the destination's own reset. The
 rows of the table under TABLE_TITLE in the clocks and resets plan give From, To, destination
 patterns (only * is a wildcard) and a reason. The rows under NONE_TITLE give From, patterns and a
-reason for destinations without a reset (To is none). Rows under OPEN_TITLE give From, To,
-patterns and the reason a crossing is not yet safe; such a crossing is reported as open and does
-not fail. Every crossing must match a row of one of the three tables, every pattern must match a
-crossing, and From and To must agree. A missing input or table, an unknown cell type, an unknown
-reset or an unparsed row fails.
+reason for destinations without a reset (To is none). Rows under OPEN_TITLE, a section that the
+plan may leave out, give From, To, patterns and the reason a crossing is not yet safe; such a
+crossing is reported as open and does not fail. Without that section no crossing may be open.
+Every crossing must match a row of one of the tables, every pattern must match a crossing, and
+From and To must agree. A missing input or required table, an unknown cell type, an unknown reset
+or an unparsed row fails.
 """
 import argparse
 import collections
@@ -420,14 +421,17 @@ class Design:
         return reset, settled
 
 
-def read_table(document: str, title: str):
-    """Rows of the first simple table after the heading, continuation lines joined."""
+def read_table(document: str, title: str, optional: bool = False):
+    """Rows of the first simple table after the heading, continuation lines joined; an optional
+    section that is absent gives no rows."""
     try:
         lines = open(document).read().splitlines()
     except OSError as error:
         fail(f"cannot read {document}: {error}")
     starts = [i for i in range(len(lines) - 1) if lines[i] == title and re.fullmatch(r"[-~=^]+", lines[i + 1])]
     if not starts:
+        if optional:
+            return []
         fail(f"no section '{title}' in {document}")
     rules = [i for i in range(starts[0] + 2, len(lines)) if re.fullmatch(r"=+( +=+)+", lines[i])]
     if len(rules) < 3:
@@ -471,7 +475,7 @@ def main() -> int:
             if len(row) < 3 or not all(row[:3]):
                 fail(f"row {row[0]!r} of '{NONE_TITLE}' lacks a column")
             listed.append([row[0], "none", row[1], row[2]])
-        unsafe = read_table(arguments.document, OPEN_TITLE)
+        unsafe = read_table(arguments.document, OPEN_TITLE, optional=True)
     elif arguments.resets:
         reset_names = [name for name in arguments.resets.split(",") if name]
         listed, unsafe = [], []
