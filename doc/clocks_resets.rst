@@ -185,9 +185,16 @@ Resets
 ------
 
 The reset controller runs on the Ethernet clock and is reset only by the power-on counter, whose
-flip-flops start at zero after configuration. Every domain reset is asserted asynchronously by a
-hold flip-flop in the Ethernet domain and released by a two-stage synchronizer on the domain's
-own clock, so it ends two edges of that clock after the hold falls. ``reset_request[5:0]`` comes
+flip-flops start at zero after configuration. Each domain reset follows a hold flip-flop in the
+Ethernet domain. The core, output, lane and PHY receive resets are asserted asynchronously by their
+hold and released by a two-stage synchronizer on the domain's own clock, so each ends two edges of
+that clock after the hold falls. They stay asynchronous because their clocks can stop.
+
+The Ethernet reset (``eth_reset``) is a flip-flop on the Ethernet clock that loads its hold on
+every edge and is set asynchronously by the power-on reset. It asserts and releases one edge after
+the hold, and every flip-flop that it clears takes it as a synchronous reset, so a path from it or
+from a register that it clears is an ordinary Ethernet path that nextpnr times at 8 ns.
+``reset_request[5:0]`` comes
 from ``RESET_CONTROL``. A 1 in bits 0 to 4 holds its domain for 125 cycles (1 µs) after the
 request, or for as long as the bit stays high and 1 µs after it. Bit 5 restarts the 10 ms low time
 of ``phy_reset_n``.
@@ -210,7 +217,7 @@ lane_right_reset     lane right  power-on, right side not running, relock of    
                                  PLL_R, right lane request
 lane_left_reset      lane left   power-on, PLL_L not started, relock of PLL_R,   links 0–15 with their capture registers
                                  left lane request
-eth_reset            Ethernet    Ethernet request                                MAC, register bus and readout sender
+eth_reset            Ethernet    power-on, Ethernet request (synchronous)        MAC, register bus and readout sender
 phy_receive_reset    PHY rx      PHY receive request                             MAC receive and the receive FIFO write
 divider resets       Ethernet    every state before the divider start            CLKDIVF and ODDRX2F of the side
 PLL resets           Ethernet    power-on, 1 µs after a lock loss once the       PLL
@@ -279,7 +286,7 @@ Clock crossings
 ====================  ==============  =============================  =================================  ==================================
 From                  To              Signals                        Synchronizer                       Bound
 ====================  ==============  =============================  =================================  ==================================
-Ethernet              every domain    reset holds                    asynchronous assert, two-stage     release 2 destination edges after
+Ethernet              other domains   reset holds                    asynchronous assert, two-stage     release 2 destination edges after
                                                                      release                            the hold
 core, lanes           Ethernet        ready levels                   two flip-flops                     3 Ethernet cycles
 PLL LOCK              Ethernet        lock levels of PLL_R, PLL_H,   two flip-flops, then 250 cycles    2 µs before a start
@@ -309,10 +316,10 @@ so the 4.2 ns margin is known only less the difference between the two.
 Reset-domain crossings
 ~~~~~~~~~~~~~~~~~~~~~~
 
-A reset asserts asynchronously, so a flip-flop it clears can change at any point of a cycle. A
+A reset that asserts asynchronously can change a flip-flop it clears at any point of a cycle. A
 register that the reset does not clear and that takes its data or its enable from such a
 flip-flop through logic can load part of an update, and a retaining register keeps the torn value
-after the reset. Such an event is registered once in the destination's own reset domain before it
+after the reset. The Ethernet reset is synchronous and has no such crossing. Such an event is registered once in the destination's own reset domain before it
 is used, as the accept counters, the write stage of the RGMII receiver and the register handshake
 targets do, or the destination is put under the same reset.
 
@@ -330,9 +337,8 @@ registers that it feeds are examined in turn. A destination register (the flip-f
 block with one enable) is a crossing when it reads the reset's cells through logic, or when its
 flip-flops together read two or more flip-flops of one such sampling register. A register that
 reads one bit of a sampling register, as each accept counter reads its own bit of the registered
-clears, takes a single sample. Every crossing must match a row of this table, of the table of
-registers without a reset or of the table of open crossings below, and every pattern of a row must
-match a crossing.
+clears, takes a single sample. Every crossing must match a row of this table or of the table of
+registers without a reset below, and every pattern of a row must match a crossing.
 
 ====================  ===================  ==========================================  ==================================================
 From                  To                   Registers                                   Why it is safe
@@ -350,7 +356,7 @@ core_reset            timing_reset         accept_counters.sv:*                 
                                                                                        the cycle of a core reset leaves a count that the
                                                                                        cut of the copy clears a cycle later into the lost
                                                                                        accepts.
-divider_right_reset   eth_reset            register_bus.sv:*                           A read of ``CLOCK_STATUS`` takes the bit phase
+divider_right_reset   eth_reset            bus.bus_read_data                           A read of ``CLOCK_STATUS`` takes the bit phase
                                                                                        measured and the bit shift through a plain bit
                                                                                        synchronizer, as independent status levels. A
                                                                                        read can show a mix of them whenever they change,
@@ -459,45 +465,7 @@ phy_receive_reset     rgmii_receive.sv, ethernet.receive.fifo.memory    The held
                                                                         sampled, so the FIFO takes a whole word or none. The
                                                                         toggle of lost frames is a single flip-flop, so a frame cut
                                                                         by the reset counts as lost once or not at all.
-eth_reset             ethernet.filter.*                                 Buffer fields and the request memory are read only from a
-                                                                        buffer marked full, and the reset marks both buffers free.
-                                                                        A kept frame writes them before its commit marks the
-                                                                        buffer full.
-eth_reset             g_playback.*.playback_memory.*                    The window samples a write once outside the reset, with
-                                                                        its address and data, and every RAM of the memory writes a
-                                                                        cycle later from that one flip-flop, so a write that the
-                                                                        reset cuts is done by all of them or by none. A reset that
-                                                                        can tear the address or data stage holds the write enable
-                                                                        low at that sample.
-eth_reset             ethernet.arbiter.buffer                           The reset empties the transmit FIFO, so an entry is read
-                                                                        only after a push since the release.
-eth_reset             ethernet.icmp.packet                              The reset clears a pending reply and the kept echo
-                                                                        request. A reply reads only the bytes that its own request
-                                                                        stored after the release.
-eth_reset             protocol.response_memory                          The reset discards the stored response, so its words are
-                                                                        written again for the next response before they are sent.
-eth_reset             record_sender.sv                                  The reset returns the sender to idle, and every record it
-                                                                        sends afterwards loads both words from the derandomizer
-                                                                        before its first byte.
 ====================  ================================================  ==========================================================
-
-Open reset-domain crossings
-~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-The crossings below have no reason yet. The check reports them as open, with their cells, and
-does not fail on them, but a pattern here that matches no crossing fails.
-
-====================  ===================  ============================================  ==================================================
-From                  To                   Registers                                     Why it is open
-====================  ===================  ============================================  ==================================================
-eth_reset             power_on_reset       bus.requester[*].handshake.*,                 These Ethernet-domain registers load on an enable
-                                           handshake_requester.sv:*,                     or data that the Ethernet reset clears. The reset
-                                           register_bus.sv:*, register_protocol.sv:*,    is asserted by a flip-flop on the Ethernet clock,
-                                           reset_control.sv:*, clock_control.sv:*,       so they are whole only if its path through the
-                                           jet_board_top.sv:*, phy_reset_n,              set/reset pins and the logic to them settles
-                                           g_readout.readout.eth_registers.*             within one Ethernet period. nextpnr does not time
-                                                                                         that path, and the registers are not yet mended.
-====================  ===================  ============================================  ==================================================
 
 Routed bounds
 ~~~~~~~~~~~~~

@@ -479,7 +479,8 @@ takes only strobes whose address lies in one of its windows, reads the block RAM
 pipeline of registers and raises ``access_done`` for one cycle four cycles after the strobe,
 with ``access_read_data`` valid in that cycle. A write to the playback window is taken by the RAM
 on the edge that ends the cycle after the strobe. An Ethernet reset clears the pipeline, so an
-access in flight is neither answered nor written.
+access in flight is not answered. A write is dropped if the reset is seen on the edge that samples
+its strobe, and done if the reset is first seen on a later edge.
 
 Errors for unmapped addresses and writes to read-only registers (status 2) are decided by the
 address map in ``register_bus``, so a target answers only with status 0 or 3, as the handshake
@@ -547,9 +548,7 @@ Port                        Bits Dir    Meaning
                             1
 =========================== ==== ====== ============================================================
 
-``ETH_SCRATCH`` and ``IP_ADDRESS`` are retained registers that see only the power-on reset. The
-Ethernet reset is launched from an Ethernet clock register, so it cannot land close to the edge
-that writes them.
+``ETH_SCRATCH`` and ``IP_ADDRESS`` are retained registers that see only the power-on reset.
 
 Register targets
 ----------------

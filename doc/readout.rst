@@ -134,15 +134,15 @@ count waiting for the next record are cleared only by the power-on reset, so rec
 committed are sent. An Ethernet reset stops the sender and clears ``READOUT_SENT``. At its release
 the sender flushes the records committed before it, as the specification describes.
 
-Registers that outlive a domain reset take every event from that domain through one flip-flop in
-their own reset before it moves them, because the reset asserts asynchronously and each flip-flop
-would otherwise see the event fall at its own time. The commit and each drop reach the write
-pointer, its Gray copy and the waiting drops a cycle late, and the slot written and the occupancy
-count the registered commit in that cycle. A flush step and the ``sent`` of a part 1 reach the read
+Registers that outlive a core reset take every event from the core domain through one flip-flop in
+their own reset before it moves them, because the core reset asserts asynchronously and each
+flip-flop would otherwise see the event fall at its own time. The commit and each drop reach the
+write pointer, its Gray copy and the waiting drops a cycle late, and the slot written and the
+occupancy count the registered commit in that cycle. The Ethernet side is built the same way,
+although its reset is synchronous. A flush step and the ``sent`` of a part 1 reach the read
 pointer, the flush count and the carried drops a cycle late, while the flushed header is still in
 the sender's fetch register. A write of the destination is applied a cycle after its strobe with
-the fields registered a cycle before the strobe, because an Ethernet reset clears the register
-bus's fields together with the strobe. A write of ``READOUT_CONTROL`` and a clear of an accept
+the fields registered a cycle before the strobe. A write of ``READOUT_CONTROL`` and a clear of an accept
 counter are registered once with the strobe and take effect a cycle after it. The bit written to
 ``READOUT_CONTROL`` comes from the request fields, which the core reset does not clear.
 

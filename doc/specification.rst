@@ -1178,8 +1178,9 @@ accesses to two domains in flight is not covered by it.
 Resets
 ------
 
-Every domain has its own reset, asserted asynchronously and released synchronously. The power-on
-reset, which starts from a counter in the Ethernet domain, asserts every domain reset and loads the
+Every domain has its own reset. The Ethernet reset is synchronous to the Ethernet clock, and the
+other domain resets are asserted asynchronously and released synchronously, because their clocks
+can stop. The power-on reset, which starts from a counter in the Ethernet domain, asserts every domain reset and loads the
 reset values of the retained configuration. Every flip-flop whose value is used before it is
 written is cleared by it, or takes its value from the configuration where no reset may move it:
 the power-on counter, the stages of every synchronizer, the pointers, write stage, frame-start flag

@@ -90,8 +90,8 @@ reset-crossing-check: $(BUILD)/synth/$(TOP).json ## reset-domain crossings of th
 	$(PYTHON) tools/reset_crossings.py $< doc/clocks_resets.rst --list > $(BUILD)/synth/reset_crossings.txt \
 	  || { grep -E '^(FAIL|reset-domain)' $(BUILD)/synth/reset_crossings.txt; exit 1; }
 	! $(PYTHON) tools/reset_crossings.py $< doc/clocks_resets.rst \
-	  --omit 'settings.sv:*,record_sender.sv,output_lane.sv' > $(BUILD)/synth/reset_crossings_planted.txt
-	for group in settings.sv: record_sender.sv output_lane.sv; do \
+	  --omit 'settings.sv:*,event_ring.sv,output_lane.sv' > $(BUILD)/synth/reset_crossings_planted.txt
+	for group in settings.sv: event_ring.sv output_lane.sv; do \
 	  grep -q "^FAIL: unlisted crossing: $$group" $(BUILD)/synth/reset_crossings_planted.txt \
 	    || { echo "planted omission of $$group not found"; exit 1; }; done
 	@tail -n 1 $(BUILD)/synth/reset_crossings.txt

@@ -48,7 +48,7 @@ module handshake_requester (
     end
   end
 
-  always_ff @(posedge clock or posedge reset) begin
+  always_ff @(posedge clock) begin
     if (reset) begin
       ready_first <= 1'b0;
       ready_seen <= 1'b0;
@@ -82,7 +82,7 @@ module handshake_requester (
   // response
   logic waiting;
 
-  always_ff @(posedge clock or posedge reset) begin
+  always_ff @(posedge clock) begin
     if (reset) begin
       waiting <= 1'b0;
       done <= 1'b0;

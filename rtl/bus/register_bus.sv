@@ -273,7 +273,7 @@ module register_bus #(
     endcase
   end
 
-  always_ff @(posedge clock or posedge reset) begin
+  always_ff @(posedge clock) begin
     if (reset) begin
       state <= IDLE;
       held_domain <= 2'd0;

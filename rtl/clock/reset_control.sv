@@ -295,11 +295,12 @@ module reset_control #(
     .reset_out(lane_left_reset)
   );
 
-  reset_synchronizer eth_release (
-    .clock(eth_clock),
-    .reset_in(hold_eth),
-    .reset_out(eth_reset)
-  );
+  // The Ethernet reset is synchronous to its own clock, one edge after the hold, so every path
+  // from it and from the registers it clears is timed as an ordinary Ethernet path.
+  always_ff @(posedge eth_clock or posedge power_on_reset) begin
+    if (power_on_reset) eth_reset <= 1'b1;
+    else eth_reset <= hold_eth;
+  end
 
   reset_synchronizer phy_receive_release (
     .clock(rgmii_rx_clock),

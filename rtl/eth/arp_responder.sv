@@ -25,7 +25,7 @@ module arp_responder (
   assign ready = !send;
   assign length = 11'd42;
 
-  always_ff @(posedge eth_clock or posedge eth_reset) begin
+  always_ff @(posedge eth_clock) begin
     if (eth_reset) begin
       send <= 1'b0;
       target_mac <= '0;

@@ -135,7 +135,7 @@ module frame_filter (
   logic [1:0] buffer_full;
   logic       write_buffer, read_buffer, buffer_free, icmp_free;
 
-  always_ff @(posedge eth_clock or posedge eth_reset) begin
+  always_ff @(posedge eth_clock) begin
     if (eth_reset) begin
       position <= '0;
       at <= 48'd1;
@@ -317,7 +317,7 @@ module frame_filter (
   logic [31:0] buffer_ip [2];
   logic [15:0] buffer_port [2];
 
-  always_ff @(posedge eth_clock or posedge eth_reset) begin
+  always_ff @(posedge eth_clock) begin
     if (eth_reset) begin
       buffer_full <= '0;
       write_buffer <= 1'b0;
@@ -373,7 +373,7 @@ module frame_filter (
 
   assign dropped_sum = 33'(rx_dropped_count) + 33'(drop_committed) + 33'(fifo_lost);
 
-  always_ff @(posedge eth_clock or posedge eth_reset) begin
+  always_ff @(posedge eth_clock) begin
     if (eth_reset) rx_dropped_count <= '0;
     else if (rx_dropped_clear) rx_dropped_count <= '0;
     else rx_dropped_count <= dropped_sum[32] ? '1 : dropped_sum[31:0];

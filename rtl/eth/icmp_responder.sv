@@ -37,7 +37,7 @@ module icmp_responder (
 
   assign checksum_sum = {1'b0, ~request_checksum_register} + 17'h0F7FF;
 
-  always_ff @(posedge eth_clock or posedge eth_reset) begin
+  always_ff @(posedge eth_clock) begin
     if (eth_reset) begin
       send <= 1'b0;
       length <= '0;

@@ -38,7 +38,7 @@ module mdio_master #(
 
   // clause 22 frame: preamble, start 01, operation (10 read, 01 write), PHY, register,
   // turnaround and data, one bit every 64 cycles with MDC rising in the middle
-  always_ff @(posedge eth_clock or posedge eth_reset) begin
+  always_ff @(posedge eth_clock) begin
     if (eth_reset) begin
       busy <= 1'b0;
       reading <= 1'b0;

@@ -48,9 +48,7 @@ module register_protocol (
 
   state_t state, after;
 
-  // E, the executed flag and the source of the last executed request see only the power-on
-  // reset. The ethernet reset is launched from an ethernet clock register, so it never lands
-  // close to the edge that writes them.
+  // E, the executed flag and the source of the last executed request see only the power-on reset
   logic [15:0] expected;
   logic        executed;
   logic [31:0] last_ip;
@@ -133,7 +131,7 @@ module register_protocol (
   end
 
   // a replay is the stored response with header status 1
-  always_ff @(posedge clock or posedge reset) begin
+  always_ff @(posedge clock) begin
     if (reset) status_byte <= 1'b0;
     else status_byte <= replay && payload_address == 11'd5;
   end
@@ -154,7 +152,7 @@ module register_protocol (
     end
   end
 
-  always_ff @(posedge clock or posedge reset) begin
+  always_ff @(posedge clock) begin
     if (reset) begin
       state <= IDLE;
       after <= IDLE;

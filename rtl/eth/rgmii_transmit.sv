@@ -38,7 +38,7 @@ module rgmii_transmit #(
     .crc_out(crc_next)
   );
 
-  always_ff @(posedge eth_clock or posedge eth_reset) begin
+  always_ff @(posedge eth_clock) begin
     if (eth_reset) begin
       state <= IDLE;
       count <= '0;

@@ -175,7 +175,7 @@ module transmit_arbiter (
   assign response_payload_address = source == 2'(RESPONSE) ? payload_position : '0;
   assign readout_payload_address = source == 2'(READOUT) ? payload_position : '0;
 
-  always_ff @(posedge eth_clock or posedge eth_reset) begin
+  always_ff @(posedge eth_clock) begin
     if (eth_reset) begin
       state <= IDLE;
       source <= '0;
@@ -303,10 +303,11 @@ module transmit_arbiter (
     end
   end
 
+  // the Ethernet reset is synchronous, so it clears the count through the counter's own clear
   saturating_counter frames_counter (
     .clock(eth_clock),
-    .reset(eth_reset),
-    .clear(tx_frames_clear),
+    .reset(1'b0),
+    .clear(tx_frames_clear || eth_reset),
     .increment(frame_sent),
     .count(tx_frame_count)
   );

@@ -41,7 +41,7 @@ module memory_window (
   assign slot_product = ({1'b0, slot_dividend, 9'd0} + {3'd0, slot_dividend, 7'd0})
                       - ({7'd0, slot_dividend, 3'd0} + {10'd0, slot_dividend});
 
-  always_ff @(posedge eth_clock or posedge eth_reset)
+  always_ff @(posedge eth_clock)
     if (eth_reset) valid0 <= 1'b0;
     else valid0 <= access_strobe && (in_playback || in_spy);
 
@@ -64,10 +64,7 @@ module memory_window (
   assign spy_address          = tower_word[11:0];
   assign result_address       = {slot0, offset0[4:0]};
 
-  // An Ethernet reset clears valid0 at any point of a cycle, and the 24 RAMs of the playback
-  // memory would each see their write enable fall at a different time. The write is therefore
-  // sampled once outside the reset, with its address and data, and every RAM writes a cycle
-  // later from that one flip-flop, so a write that the reset cuts is done by all or by none.
+  // write stage, one flip-flop for the 24 RAMs of the playback memory
   logic        write1;
   logic [13:0] write_offset1;
 
@@ -108,7 +105,7 @@ module memory_window (
     result_data2   <= result_read_data;
   end
 
-  always_ff @(posedge eth_clock or posedge eth_reset)
+  always_ff @(posedge eth_clock)
     if (eth_reset) begin
       valid1 <= 1'b0;
       valid2 <= 1'b0;
@@ -125,7 +122,7 @@ module memory_window (
                  | (spy_data2[32*bank +: 32] & {32{source2[3 + bank]}});
   end
 
-  always_ff @(posedge eth_clock or posedge eth_reset)
+  always_ff @(posedge eth_clock)
     if (eth_reset) access_done <= 1'b0;
     else access_done <= valid2;
 

@@ -29,10 +29,8 @@ module readout_eth_registers (
   assign write = access_strobe && access_write;
   assign retained_write = write && !retained_write_block;
 
-  // The destination survives an Ethernet reset, which clears the strobe and the bus's access
-  // fields together. The write is therefore registered once in the power-on reset, with the
-  // fields as they were a cycle before the strobe, and applied a cycle later, so that a reset
-  // asserted at any point of a cycle writes a whole word or nothing.
+  // The destination survives an Ethernet reset. A write is registered once, with the fields as
+  // they were a cycle before the strobe, and applied a cycle after the strobe.
   logic [31:0] data_early, data_held;
   logic [3:0]  target_early, target_held;
   logic        write_held;
@@ -63,7 +61,7 @@ module readout_eth_registers (
       if (target_held[3]) destination_mac[31:0] <= data_held;
     end
 
-  always_ff @(posedge eth_clock or posedge eth_reset)
+  always_ff @(posedge eth_clock)
     if (eth_reset) sent_count <= '0;
     else if (write && access_address == READOUT_SENT) sent_count <= '0;
     else if (record_sent) sent_count <= sent_count + 32'd1;

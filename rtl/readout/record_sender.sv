@@ -70,7 +70,7 @@ module record_sender (
   assign record_address = {send_pointer[2:0], fetch_word};
   assign fetch_done = fetch_pending[3];
 
-  always_ff @(posedge eth_clock or posedge eth_reset)
+  always_ff @(posedge eth_clock)
     if (eth_reset) fetch_pending <= 4'b0000;
     else fetch_pending <= {fetch_pending[2:0], fetch};
 
@@ -111,7 +111,7 @@ module record_sender (
   assign part_base = start_second ? PART1_WORD : 7'd0;
   assign shift = state == SEND && !read_done && address_word == next_index;
 
-  always_ff @(posedge eth_clock or posedge eth_reset)
+  always_ff @(posedge eth_clock)
     if (eth_reset) begin
       state                <= FLUSH_START;
       part                 <= 1'b0;

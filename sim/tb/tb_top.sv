@@ -360,7 +360,7 @@ module tb_top;
     {dut.resets.hold_core, dut.resets.hold_lane_right, dut.resets.hold_lane_left, dut.resets.hold_eth,
      dut.resets.hold_phy_receive, dut.resets.pll_left_reset, dut.resets.divider_left_reset} = '0;
     {dut.resets.core_power_on_release.chain, dut.resets.core_release.chain, dut.resets.output_release.chain,
-     dut.resets.lane_right_release.chain, dut.resets.lane_left_release.chain, dut.resets.eth_release.chain,
+     dut.resets.lane_right_release.chain, dut.resets.lane_left_release.chain,
      dut.resets.phy_receive_release.chain, dut.timing_reset_sync.chain} = '0;
     {dut.clock_sequence.right_supervisor.pll_reset, dut.clock_sequence.holdover_supervisor.pll_reset,
      dut.clock_sequence.divider_right_reset} = '0;

@@ -295,7 +295,8 @@ module tb_ethernet;
 
   `include "rgmii_drive.svh"
 
-  // resets assert between edges and release just after one, as a reset synchronizer does
+  // the PHY receive reset asserts between edges and releases just after one, as a reset
+  // synchronizer does, and the Ethernet reset is a register that changes just after an edge
   task automatic pulse_phy_reset(input int cycles);
     #(PHY_DELAY_PS / 2) phy_receive_reset = 1'b1;
     repeat (cycles) @(posedge rgmii_rx_clock);
@@ -303,7 +304,8 @@ module tb_ethernet;
   endtask
 
   task automatic pulse_eth_reset(input int cycles, input logic [1:0] send_after);
-    #(ETH_PERIOD_PS / 3) eth_reset = 1'b1;
+    @(posedge eth_clock);
+    #1 eth_reset = 1'b1;
     repeat (cycles) @(posedge eth_clock);
     #1 eth_reset = 1'b0;
     send = send_after;
@@ -401,7 +403,6 @@ module tb_ethernet;
                    rx_dropped_count, tx_frame_count);
         8: begin
           count = $fscanf(stimulus, "%h %h", cycles, mask);
-          @(posedge eth_clock);
           pulse_eth_reset(cycles, 2'(mask));
         end
         9: begin

@@ -668,16 +668,19 @@ module playback_tb;
     eth_read(16'h4000 + 16'd384 * 16'd9, data);
     check(data == shadow[384 * 9], "core_reset", "playback memory after a core reset");
 
-    // Ethernet reset during an access: no answer, no write; the first access after it works
-    begin
-      logic [31:0] previous;
+    // Ethernet reset during an access: no answer. A reset seen on the edge that samples the
+    // strobe drops the write, and one seen an edge later lets it land. The first access after
+    // the release works.
+    for (int late = 0; late < 2; late++) begin
+      logic [31:0] previous, wanted;
       int latency;
-      previous = shadow[4000];
+      previous = shadow[4000 + late];
       @(negedge eth_clock);
       eth_access_strobe = 1'b1;
       eth_access_write = 1'b1;
-      eth_access_address = 16'h4000 + 16'd4000;
+      eth_access_address = 16'h4000 + 16'(4000 + late);
       eth_access_write_data = 32'hDEAD_BEEF;
+      if (!late) eth_reset = 1'b1;
       @(negedge eth_clock);
       eth_access_strobe = 1'b0;
       eth_reset = 1'b1;
@@ -685,6 +688,7 @@ module playback_tb;
         @(negedge eth_clock);
         check(!eth_access_done, "eth_reset", "access answered during the reset");
       end
+
       // the first cycle after the release takes the next access
       @(negedge eth_clock);
       eth_reset = 1'b0;
@@ -697,8 +701,10 @@ module playback_tb;
         latency++;
       end while (!eth_access_done && latency < 8);
       data = eth_access_read_data;
-      check(latency == 4 && data == (fault == "eth_reset" ? 32'hDEAD_BEEF : previous), "eth_reset",
-            $sformatf("first access after the reset: latency %0d, %h", latency, data));
+      wanted = (late != 0) != (fault == "eth_reset") ? 32'hDEAD_BEEF : previous;
+      check(latency == 4 && data == wanted, "eth_reset",
+            $sformatf("first access after a reset %0d edges after the strobe: latency %0d, %h", late, latency, data));
+      if (late) shadow[4000 + late] = 32'hDEAD_BEEF;
     end
 
     wait_events(2);

@@ -277,13 +277,19 @@ module readout_tb;
   logic [10:0] held_length;
   logic        reading;
 
+  // the reset is synchronous, so send falls on the first edge that sees it
+  logic eth_reset_taken = 1'b0;
+
+  always @(posedge eth_clock) eth_reset_taken <= eth_reset;
+
   always @(negedge eth_clock) begin
     model_sent <= 1'b0;
     model_read_done <= 1'b0;
     if (board_path) begin
       arbiter_state = ARBITER_IDLE;
     end else if (eth_reset) begin
-      if (send) $fdisplay(log_file, "error send asserted during an Ethernet reset at cycle %0d", cycle);
+      if (send && eth_reset_taken)
+        $fdisplay(log_file, "error send asserted during an Ethernet reset at cycle %0d", cycle);
       if (arbiter_state != ARBITER_IDLE) $fdisplay(log_file, "cut %0d", cycle);
       arbiter_state = ARBITER_IDLE;
       reading = 1'b0;
