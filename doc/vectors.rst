@@ -166,8 +166,8 @@ Board cases
 A board case also drives the timing pair and the register protocol, and names what the board must
 send over Ethernet. Its ``case.json`` has a ``board`` object, and the folder holds the files that
 the object refers to. The board cases are ``readout_records``, ``dr3_accept_offset``,
-``dr12_accept_burst``, ``spy``, ``playback``, ``dr7_holdover``, ``core_reset_accepts`` and
-``slot_change_accepts``, written by ``model/board_cases.py`` through the generator.
+``dr12_accept_burst``, ``spy``, ``playback``, ``dr7_holdover``, ``core_reset_accepts``,
+``slot_change_accepts`` and ``eth_reset_records``, written by ``model/board_cases.py`` through the generator.
 
 Crossings in the ``board`` object are counted from ``t_ref(0)``, the event cycle 0 of checked
 event 0. The testbench places the first BCR so that the board numbers ``t_ref(0)`` with

@@ -568,6 +568,13 @@ slot_change_accepts  ``SLOT_OVERRIDE`` written in mid-orbit from the geographic 
                      for the two own accepts of slot 6 events with slot 6 in the header,
                      the own accepts of slot 7 are lost because the links keep sending
                      slot 6 crossings, and every output frame stays exact at 96 crossings
+eth_reset_records    two records in slot 5, then an Ethernet reset written to              Ethernet
+                     ``RESET_CONTROL`` with ``ETH_SCRATCH`` written before it and read     reset
+                     after it in the same request, and two more records. The request is
+                     answered with status 0 for every operation, ``READOUT_SENT`` reads 2
+                     in it and 0 in the first request after the reset, ``ETH_SCRATCH``
+                     and the readout destination keep their values, and all four
+                     records are byte-exact. The readout is idle at the reset.
 dr3_accept_offset    L1As at offsets 399 to 402 with ``ACCEPT_OFFSET`` at each of these    DR-3
                      values, at 539 to 541 with it at 540 (the largest supported), and one
                      at 600, beyond the ring; a record only where the offsets match, and

@@ -1,7 +1,7 @@
 # board cases of the readout, playback, spy and holdover: the board testbench with the timing
 # pair and host requests of each case, then the checks of its Ethernet capture and line logs
 SIM_BOARD_CASES := dr7_holdover playback spy dr12_accept_burst dr3_accept_offset readout_records core_reset_accepts \
-  slot_change_accepts
+  slot_change_accepts eth_reset_records
 SIM_BOARD_RUNS := $(SIM_BUILD)/board
 SIM_BOARD_JOBS ?= 3
 SIM_BOARD_TIMEOUT ?= 900

@@ -10,6 +10,8 @@ HOST_IP = 0xC0A82401
 RECORD_PORT = 50002
 
 # register map
+RESET_CONTROL = 0x0005
+ETH_SCRATCH = 0x0008
 INPUT_DELAY = 0x0112
 ACCEPT_OFFSET = 0x0113
 SLOT_OVERRIDE = 0x0115
@@ -164,8 +166,9 @@ def drained(plan, outcome, at):
     return max(at, -(-end_ps // readout.BUNCH_PERIOD_PS) - plan.base + 400)
 
 
-def counter_reads(plan, at, outcome):
-    """The accept and readout counters once every record has left."""
+def counter_reads(plan, at, outcome, sent=None):
+    """The accept and readout counters once every record has left; sent replaces the model's
+    READOUT_SENT where a reset has cleared it."""
     counters = outcome.counters
     at = drained(plan, outcome, at)
     plan.request(at,
@@ -174,7 +177,7 @@ def counter_reads(plan, at, outcome):
                  read(ACCEPT_LOST_COUNT, expect=[counters["lost"]]),
                  read(ACCEPT_UNMATCHED_COUNT, expect=[counters["unmatched"]]),
                  read(READOUT_DROPPED, expect=[counters["dropped"]]),
-                 read(READOUT_SENT, expect=[counters["sent"]]),
+                 read(READOUT_SENT, expect=[counters["sent"] if sent is None else sent]),
                  read(READOUT_OCCUPANCY, expect=[0]))
     return at
 
@@ -272,6 +275,40 @@ def core_reset_accepts(plan, reset_event, length_ns):
     plan.checks["end"] = end + 200
     kinds = [item.kind for item in outcome.outcomes]
     assert kinds.count("recorded") == 4 and kinds.count("unmatched") == 5, kinds
+    return outcome
+
+
+def eth_reset_records(plan, scratch):
+    """Records before and after an Ethernet reset that a write of RESET_CONTROL requests once the
+    records before it have left. The request that writes the reset is answered whole, with the
+    operations after the write executed first. ETH_SCRATCH and the readout destination survive
+    the reset, READOUT_SENT counts from 0 after it, and the records after it are sent as before."""
+    readout_setup(plan, -600)
+    for event in (0, 1):
+        plan.accept(frames.CROSSING_STEP * event + plan.input_latency + readout.DEFAULT_OFFSET,
+                    readout.DEFAULT_OFFSET)
+    before = plan.model_readout()
+    reset_at = drained(plan, before, max(at for at, _ in plan.accepts))
+    plan.request(reset_at, write(ETH_SCRATCH, scratch), write(RESET_CONTROL, 1 << 3),
+                 read(ETH_SCRATCH, expect=[scratch]), read(READOUT_SENT, expect=[len(before.records)]))
+
+    # the reset holds for 1 us (40 crossings) from the response, and a frame that arrives in it
+    # is lost, so the next request comes well after it
+    plan.request(reset_at + 200, read(ETH_SCRATCH, expect=[scratch]), read(READOUT_SENT, expect=[0]),
+                 read(READOUT_DESTINATION_IP, expect=[HOST_IP]),
+                 read(READOUT_DESTINATION_MAC_LOW, expect=[HOST_MAC & 0xFFFFFFFF]))
+    first = -(-(reset_at + 300 - plan.input_latency) // frames.CROSSING_STEP)
+    for event in (first, first + 1):
+        plan.accept(frames.CROSSING_STEP * event + plan.input_latency + readout.DEFAULT_OFFSET,
+                    readout.DEFAULT_OFFSET)
+    outcome = plan.model_readout()
+    last = max(at for at, _ in plan.accepts)
+    end = counter_reads(plan, last + 1200, outcome, sent=len(outcome.records) - len(before.records))
+    plan.files["expected_records.hex"] = record_lines(outcome)
+    plan.checks["records"] = dict(mode="exact", count=len(outcome.records))
+    plan.checks["end"] = end + 200
+    kinds = [item.kind for item in outcome.outcomes]
+    assert kinds == ["recorded"] * 4 and len(before.records) == 2, kinds
     return outcome
 
 

@@ -333,6 +333,17 @@ def core_reset_accepts(warmup):
 
 
 @case
+def eth_reset_records(warmup):
+    rng = np.random.default_rng(907)
+    images = [random_event(rng, int(rng.integers(3, 9))) for _ in range(24)]
+    return board_spec(warmup, "eth_reset_records", "Records of two accepts in slot 5, an Ethernet reset "
+                      "written to RESET_CONTROL once they have left, and records of two accepts after "
+                      "it; the reset request is answered whole and the retained Ethernet registers "
+                      "survive.", images, lambda plan: board_cases.eth_reset_records(plan, 0x5A5A0E7E),
+                      frames.CROSSING_STEP * 80, slot=5, input_latency=72, skews=spread_skews(rng))
+
+
+@case
 def slot_change_accepts(warmup):
     rng = np.random.default_rng(906)
     images = [random_event(rng, int(rng.integers(3, 9))) for _ in range(12)]

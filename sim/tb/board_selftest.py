@@ -296,7 +296,8 @@ def main():
     plan = [("dr3_accept_offset", ["record", "fcs"]), ("readout_records", ["record"]),
             ("dr12_accept_burst", ["record", "carried count"]), ("spy", ["spy"]), ("playback", ["playback"]),
             ("dr7_holdover", ["retained", "unwritten", "holdover", "jump"]),
-            ("core_reset_accepts", ["record"]), ("slot_change_accepts", ["record"])]
+            ("core_reset_accepts", ["record"]), ("slot_change_accepts", ["record"]),
+            ("eth_reset_records", ["record"])]
     failures = 0
     for name, faults in plan:
         for fault in [None] + faults:
