@@ -1002,3 +1002,63 @@ alone. R1-5 and R1-6 above give the change itself.
      - The register map keeps the rule that a clear wins over an increment in the cycle it acts.
        The spacing to a following read is set by the handshake, which takes several core cycles.
      - ``make bus-test``, ``make sim-eth`` (``eth_register_map``)
+
+Review of the synchronous Ethernet reset
+----------------------------------------
+
+The Ethernet-domain reset was made synchronous to the Ethernet clock, so that the registers of that
+domain which only the power-on reset clears take no torn update from registers that it clears. The
+change was reviewed against the requirements from a description of it alone. The description did
+not say what the existing design already did at an Ethernet reset, so four of the cases below were
+answered by the design as it stands.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 31 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R7-1
+     - If the Ethernet reset cleared the read pointer of the receive FIFO and its synchronizer but
+       not the write side, the request that wrote bit 3 of ``RESET_CONTROL`` would be read again
+       after the release and reset the domain over and over.
+     - high
+     - No change. The FIFO pointers have no reset. During an Ethernet reset the FIFO is read and
+       its bytes are discarded, and the rest of a frame that is in progress at the release is
+       discarded and counted in ``RX_DROPPED``.
+     - ``make eth-test`` (Ethernet reset with a request arriving), ``make sim-board``
+       (``eth_reset_records``)
+   * - R7-2
+     - A record on the wire when the reset asserts is cut, and a sender whose read pointer the
+       reset clears would send stale records after the release.
+     - medium
+     - No change. The read pointer and the flush count see only the power-on reset. Waiting
+       records are dropped at the release and counted in ``READOUT_DROPPED``, and the cut frame is
+       discarded by the link partner, as the register map states.
+     - ``make readout-test`` (Ethernet reset and flush cases). No board case resets the domain
+       with records waiting.
+   * - R7-3
+     - A toggle handshake whose requester side alone is cleared makes the target see a new
+       request and execute the last access again.
+     - high
+     - No change. The tags of the handshake and the acknowledge synchronizers see only the power-on
+       reset, and after an Ethernet reset no access is issued until the acknowledge tag equals the
+       request tag (HS-6).
+     - ``make model``, ``make bus-test`` (Ethernet reset at every tag value in every domain)
+   * - R7-4
+     - The response to the write of bit 3 of ``RESET_CONTROL`` is cut by the reset it requests,
+       and a host that repeats the request resets the domain again.
+     - medium
+     - No change. The request is applied after the response of its packet has been sent, so the
+       host receives the response whole with status 0.
+     - ``make sim-board`` (``eth_reset_records``, fails with the request applied at the write)
+   * - R7-5
+     - ``eth_reset`` drives about 1,800 set/reset pins from one flip-flop, and a route across the
+       die at 125 MHz can exceed the Ethernet period.
+     - low
+     - Open. The path is timed only in the whole design, because the reset is a port of every
+       unit timed out of context.
+     - whole-design routing (README known issues)
