@@ -9,7 +9,7 @@ READOUT_JOBS ?= 2
 
 # the registers behind the RAM read ports go into the RAMs, as tools/ram_outreg.py does for the
 # whole design; a wrong count must be refused
-READOUT_RAM_OUTPUT_REGISTERS := 352
+READOUT_RAM_OUTPUT_REGISTERS := 640
 
 .PHONY: ooc-readout
 ooc-readout: ## readout_top alone with the core clock at 160 MHz and Ethernet at 166 MHz, four seeds, two at a time
