@@ -64,9 +64,8 @@ module energy_sums
 
   // Towers. The table has COS[31-m] = COS[32+m] = -COS[m], COS[63-m] = COS[m], and SIN[31-m]
   // = SIN[m], SIN[32+m] = SIN[63-m] = -SIN[m], so for m in 0..15 the four towers at m, 31-m,
-  // 32+m and 63-m fold into one term of Ex and one of Ey. A row is loaded in quarter order and
-  // shifted by a quarter each cycle, so one quarter of the m range is folded and multiplied
-  // each cycle without a wide selection.
+  // 32+m and 63-m fold into one term of Ex and one of Ey. The bus holds a row for four cycles,
+  // and one quarter of the m range is taken from it in each of them, so the row is not copied.
   localparam int QUARTER_M = 4;
   localparam int QUARTER_TOWERS = 4 * QUARTER_M;
 
@@ -81,45 +80,32 @@ module energy_sums
     endcase
   endfunction
 
-  localparam int QUARTER_BITS = QUARTER_TOWERS * TOWER_BITS;
-
-  logic [PHI_COUNT*TOWER_BITS-1:0] row, row_ordered;
-  logic [3:0]                      row_phase;
-  logic                            row_first, row_last;
-
-  always_comb
-    for (int phase = 0; phase < 4; phase++)
-      for (int position = 0; position < QUARTER_TOWERS; position++)
-        row_ordered[QUARTER_BITS*phase + TOWER_BITS*position +: TOWER_BITS] =
-          row_towers[TOWER_BITS*fold_phi(phase, position) +: TOWER_BITS];
-
-  always_ff @(posedge core_clock) begin
-    if (row_valid) row <= row_ordered;
-    else row <= {{QUARTER_BITS{1'b0}}, row[PHI_COUNT*TOWER_BITS-1:QUARTER_BITS]};
-  end
-
-  always_ff @(posedge core_clock or posedge core_reset) begin
-    if (core_reset) begin
-      row_phase <= '0;
-      row_first <= 1'b0;
-      row_last <= 1'b0;
-    end else begin
-      row_phase <= row_valid ? 4'b0001 : {row_phase[2:0], 1'b0};
-      if (row_valid) begin
-        row_first <= row_eta == 5'd0;
-        row_last <= row_eta == 5'(ETA_COUNT - 1);
-      end
-    end
-  end
-
-  // quarter selection
+  // quarter selection; the count is 0 in the first cycle of a row, because rows are four
+  // cycles apart
+  logic [1:0]            row_quarter;
+  logic                  row_last;
   logic [TOWER_BITS-1:0] quarter_tower [QUARTER_TOWERS];
   logic [1:0]            quarter;
   logic                  quarter_valid, quarter_first, quarter_last;
 
+  always_ff @(posedge core_clock or posedge core_reset) begin
+    if (core_reset) begin
+      row_quarter <= '0;
+      row_last <= 1'b0;
+    end else begin
+      row_quarter <= (row_valid || row_quarter != '0) ? row_quarter + 2'd1 : 2'd0;
+      if (row_valid) row_last <= row_eta == 5'(ETA_COUNT - 1);
+    end
+  end
+
   always_ff @(posedge core_clock) begin
     for (int position = 0; position < QUARTER_TOWERS; position++)
-      quarter_tower[position] <= row[TOWER_BITS*position +: TOWER_BITS];
+      case (row_quarter)
+        2'd0: quarter_tower[position] <= row_towers[TOWER_BITS*fold_phi(0, position) +: TOWER_BITS];
+        2'd1: quarter_tower[position] <= row_towers[TOWER_BITS*fold_phi(1, position) +: TOWER_BITS];
+        2'd2: quarter_tower[position] <= row_towers[TOWER_BITS*fold_phi(2, position) +: TOWER_BITS];
+        default: quarter_tower[position] <= row_towers[TOWER_BITS*fold_phi(3, position) +: TOWER_BITS];
+      endcase
   end
 
   always_ff @(posedge core_clock or posedge core_reset) begin
@@ -129,10 +115,10 @@ module energy_sums
       quarter_first <= 1'b0;
       quarter_last <= 1'b0;
     end else begin
-      quarter <= {row_phase[3] || row_phase[2], row_phase[3] || row_phase[1]};
-      quarter_valid <= row_phase != '0;
-      quarter_first <= row_phase[0] && row_first;
-      quarter_last <= row_phase[3] && row_last;
+      quarter <= row_quarter;
+      quarter_valid <= row_valid || row_quarter != '0;
+      quarter_first <= row_valid && row_eta == 5'd0;
+      quarter_last <= row_quarter == 2'd3 && row_last;
     end
   end
 
@@ -179,11 +165,13 @@ module energy_sums
 
   // Products and the row quarter's share. The folded terms and their factors go straight
   // into the multipliers, whose own input and output registers stand for the operand and
-  // product registers, and the product is registered once more in the fabric.
+  // product registers. The products are added in pairs as they leave the output registers,
+  // because the route from the DSP row leaves no time for more than one carry chain.
   localparam int FOLD_STAGES = 5;
 
-  logic signed [2*TRIG_BITS-1:0]   cos_product_held [QUARTER_M];
-  logic signed [2*TRIG_BITS-1:0]   sin_product_held [QUARTER_M];
+  logic [QUARTER_M*2*TRIG_BITS-1:0] cos_products, sin_products;
+  logic signed [2*TRIG_BITS:0]     cos_pair [2];
+  logic signed [2*TRIG_BITS:0]     sin_pair [2];
   logic [TOWER_BITS+3:0]           quarter_sum [3];
   logic signed [2*TRIG_BITS+1:0]   quarter_x, quarter_y;
 
@@ -224,17 +212,23 @@ module energy_sums
       .product (sin_product)
     );
 
-    always_ff @(posedge core_clock) begin
-      cos_product_held[i] <= cos_product;
-      sin_product_held[i] <= sin_product;
-    end
+    assign cos_products[2*TRIG_BITS*i +: 2*TRIG_BITS] = cos_product;
+    assign sin_products[2*TRIG_BITS*i +: 2*TRIG_BITS] = sin_product;
   end
 
+  function automatic logic signed [2*TRIG_BITS:0] product_pair(input logic [QUARTER_M*2*TRIG_BITS-1:0] products,
+                                                                input int pair);
+    return (2*TRIG_BITS+1)'($signed(products[2*TRIG_BITS*(2*pair) +: 2*TRIG_BITS]))
+         + (2*TRIG_BITS+1)'($signed(products[2*TRIG_BITS*(2*pair+1) +: 2*TRIG_BITS]));
+  endfunction
+
   always_ff @(posedge core_clock) begin
-    quarter_x <= (2*TRIG_BITS+2)'(cos_product_held[0]) + (2*TRIG_BITS+2)'(cos_product_held[1])
-               + (2*TRIG_BITS+2)'(cos_product_held[2]) + (2*TRIG_BITS+2)'(cos_product_held[3]);
-    quarter_y <= (2*TRIG_BITS+2)'(sin_product_held[0]) + (2*TRIG_BITS+2)'(sin_product_held[1])
-               + (2*TRIG_BITS+2)'(sin_product_held[2]) + (2*TRIG_BITS+2)'(sin_product_held[3]);
+    for (int pair = 0; pair < 2; pair++) begin
+      cos_pair[pair] <= product_pair(cos_products, pair);
+      sin_pair[pair] <= product_pair(sin_products, pair);
+    end
+    quarter_x <= (2*TRIG_BITS+2)'(cos_pair[0]) + (2*TRIG_BITS+2)'(cos_pair[1]);
+    quarter_y <= (2*TRIG_BITS+2)'(sin_pair[0]) + (2*TRIG_BITS+2)'(sin_pair[1]);
     quarter_sum[0] <= (TOWER_BITS+4)'(quad_sum[0]) + (TOWER_BITS+4)'(quad_sum[1]);
     quarter_sum[1] <= quarter_sum[0];
     quarter_sum[2] <= quarter_sum[1];
@@ -268,40 +262,47 @@ module energy_sums
   // two products; each lane has its own multipliers so that the last candidate at cycle 156
   // is in the totals at 162.
   //
-  // The ports go straight into the input registers of the multipliers, with the lane's COS
-  // and SIN picked by phi[1:0], and into landing registers beside the sums, so every route
-  // from the sixteen lanes ends in a flip-flop. Whether a candidate counts is decided from the
-  // landing registers and clears its products in their fabric register. The window flag is
-  // decoded a cycle ahead and lands with the ports. keep stops synthesis from sharing these
-  // flip-flops and decodes with the sorter's.
+  // The ports land beside the sums, so every route from the sixteen lanes ends in a
+  // flip-flop. Whether a landed candidate counts is decided in the cycle after the landing,
+  // and a candidate that does not count enters its multipliers with an ET of zero, so the
+  // products need no clearing after the array. The window flag is decoded a cycle ahead and
+  // lands with the ports. keep stops synthesis from sharing these flip-flops and decodes with
+  // the sorter's.
   localparam int PRODUCT_BITS = JET_ET_BITS + TRIG_BITS + 1;
 
   logic                              window_open;
   logic [LANE_COUNT-1:0]             landed_valid, landed_saturated;
   logic [LANE_COUNT*JET_ET_BITS-1:0] landed_et;
-  logic [LANE_COUNT-1:0]             counted, jet_saturated;
+  logic [2*LANE_COUNT-1:0]           landed_column;
+  logic [LANE_COUNT-1:0]             jet_saturated;
   logic [JET_ET_BITS-1:0]            jet_counted_et [LANE_COUNT];
-  logic signed [PRODUCT_BITS-1:0]    jet_x_held [LANE_COUNT];
-  logic signed [PRODUCT_BITS-1:0]    jet_y_held [LANE_COUNT];
+  logic [LANE_COUNT*PRODUCT_BITS-1:0] jet_x, jet_y;
   logic [4:0]                        jet_first, jet_last;
 
-  function automatic logic [JET_ET_BITS-1:0] landed_lane_et(input int lane);
-    return landed_et[lane*JET_ET_BITS +: JET_ET_BITS];
-  endfunction
+  // A candidate counts when {valid, window, ET} reaches {1, 1, max(HT_THRESHOLD, 1)}, so the
+  // decision is one carry chain in front of the multipliers. The window flag and the threshold
+  // are copied once for every four lanes, beside their chains. The threshold changes at k = 50
+  // and is taken a cycle later here, before the window opens.
+  logic [3:0]             group_window;
+  logic [JET_ET_BITS-1:0] group_floor [4];
+  logic [JET_ET_BITS-1:0] ht_floor;
+  logic [LANE_COUNT-1:0]  counts;
 
-  // the window flag is landed once for every four lanes, beside their count logic
-  logic [3:0] group_window;
+  assign ht_floor = (ht_threshold == '0) ? JET_ET_BITS'(1) : ht_threshold;
 
   for (genvar group = 0; group < 4; group++) begin : g_window
-    (* keep *) logic window_copy;
+    (* keep *) logic                   window_copy;
+    (* keep *) logic [JET_ET_BITS-1:0] floor_copy;
     (* keep *) always_ff @(posedge core_clock) window_copy <= window_open;
+    (* keep *) always_ff @(posedge core_clock) floor_copy <= ht_floor;
     assign group_window[group] = window_copy;
+    assign group_floor[group] = floor_copy;
   end
 
-  function automatic logic counts(input int lane);
-    return landed_valid[lane] && group_window[lane / 4] && landed_lane_et(lane) != '0
-           && landed_lane_et(lane) >= ht_threshold;
-  endfunction
+  always_comb
+    for (int lane = 0; lane < LANE_COUNT; lane++)
+      counts[lane] = {landed_valid[lane], group_window[lane / 4], landed_et[lane*JET_ET_BITS +: JET_ET_BITS]}
+                     >= {2'b11, group_floor[lane / 4]};
 
   (* keep *) always_ff @(posedge core_clock or posedge core_reset) begin
     if (core_reset) begin
@@ -320,24 +321,24 @@ module energy_sums
   (* keep *) always_ff @(posedge core_clock) begin
     landed_et <= candidate_et;
     landed_saturated <= candidate_saturated;
+    for (int lane = 0; lane < LANE_COUNT; lane++)
+      landed_column[2*lane +: 2] <= candidate_phi[6*lane +: 2];
   end
 
   always_ff @(posedge core_clock or posedge core_reset) begin
     if (core_reset) begin
-      counted <= '0;
       jet_saturated <= '0;
       for (int lane = 0; lane < LANE_COUNT; lane++) jet_counted_et[lane] <= '0;
     end else begin
       for (int lane = 0; lane < LANE_COUNT; lane++) begin
-        counted[lane] <= counts(lane);
-        jet_counted_et[lane] <= counts(lane) ? landed_lane_et(lane) : '0;
-        jet_saturated[lane] <= counts(lane) && landed_saturated[lane];
+        jet_counted_et[lane] <= counts[lane] ? landed_et[lane*JET_ET_BITS +: JET_ET_BITS] : '0;
+        jet_saturated[lane] <= counts[lane] && landed_saturated[lane];
       end
     end
   end
 
   for (genvar lane = 0; lane < LANE_COUNT; lane++) begin : g_lane
-    logic [1:0]                     column;
+    logic [JET_ET_BITS-1:0]         counted_et;
     logic signed [TRIG_BITS-1:0]    jet_cos, jet_sin;
     logic signed [TRIG_BITS-1:0]    lane_cos [4];
     logic signed [TRIG_BITS-1:0]    lane_sin [4];
@@ -350,15 +351,15 @@ module energy_sums
       assign lane_sin[column_index] = sine(4*lane + column_index);
     end
 
-    assign column = candidate_phi[lane*6 +: 2];
-    assign jet_cos = lane_cos[column];
-    assign jet_sin = lane_sin[column];
+    assign counted_et = counts[lane] ? landed_et[lane*JET_ET_BITS +: JET_ET_BITS] : '0;
+    assign jet_cos = lane_cos[landed_column[2*lane +: 2]];
+    assign jet_sin = lane_sin[landed_column[2*lane +: 2]];
 
     registered_multiplier #(
       .A_BITS(JET_ET_BITS+1), .B_BITS(TRIG_BITS), .A_SIGNED(1'b1), .B_SIGNED(1'b1)
     ) x_multiplier (
       .core_clock (core_clock),
-      .a          ({1'b0, candidate_et[lane*JET_ET_BITS +: JET_ET_BITS]}),
+      .a          ({1'b0, counted_et}),
       .b          (jet_cos),
       .product    (x_product)
     );
@@ -367,16 +368,22 @@ module energy_sums
       .A_BITS(JET_ET_BITS+1), .B_BITS(TRIG_BITS), .A_SIGNED(1'b1), .B_SIGNED(1'b1)
     ) y_multiplier (
       .core_clock (core_clock),
-      .a          ({1'b0, candidate_et[lane*JET_ET_BITS +: JET_ET_BITS]}),
+      .a          ({1'b0, counted_et}),
       .b          (jet_sin),
       .product    (y_product)
     );
 
-    always_ff @(posedge core_clock) begin
-      jet_x_held[lane] <= counted[lane] ? x_product : '0;
-      jet_y_held[lane] <= counted[lane] ? y_product : '0;
-    end
+    localparam int BASE = PRODUCT_BITS * lane;
+
+    assign jet_x[BASE +: PRODUCT_BITS] = x_product;
+    assign jet_y[BASE +: PRODUCT_BITS] = y_product;
   end
+
+  function automatic logic signed [PRODUCT_BITS:0] lane_pair(input logic [LANE_COUNT*PRODUCT_BITS-1:0] products,
+                                                             input int pair);
+    return (PRODUCT_BITS+1)'($signed(products[PRODUCT_BITS*(2*pair) +: PRODUCT_BITS]))
+         + (PRODUCT_BITS+1)'($signed(products[PRODUCT_BITS*(2*pair+1) +: PRODUCT_BITS]));
+  endfunction
 
   (* keep *) always_ff @(posedge core_clock or posedge core_reset) begin
     if (core_reset) begin
@@ -388,34 +395,36 @@ module energy_sums
     end
   end
 
-  logic [JET_ET_BITS-1:0]           jet_et_held [LANE_COUNT];
-  logic [LANE_COUNT-1:0]            jet_saturated_held;
-  logic signed [PRODUCT_BITS+1:0]   group_x [4];
-  logic signed [PRODUCT_BITS+1:0]   group_y [4];
+  // The products are added in lane pairs and then in two halves of eight lanes, and both
+  // halves go into the totals. ET and saturation are added in groups of four lanes and then
+  // over the cycle, a cycle ahead of the products, and go into their totals a cycle earlier.
+  logic signed [PRODUCT_BITS:0]     pair_x [LANE_COUNT/2];
+  logic signed [PRODUCT_BITS:0]     pair_y [LANE_COUNT/2];
+  logic signed [PRODUCT_BITS+2:0]   half_x [2];
+  logic signed [PRODUCT_BITS+2:0]   half_y [2];
   logic [JET_ET_BITS+1:0]           group_et [4];
   logic [3:0]                       group_saturated;
-  logic signed [PRODUCT_BITS+3:0]   cycle_x, cycle_y;
   logic [JET_ET_BITS+3:0]           cycle_et;
   logic                             cycle_saturated;
 
   always_ff @(posedge core_clock) begin
-    for (int lane = 0; lane < LANE_COUNT; lane++) jet_et_held[lane] <= jet_counted_et[lane];
-    jet_saturated_held <= jet_saturated;
-
-    for (int group = 0; group < 4; group++) begin
-      group_x[group] <= (PRODUCT_BITS+2)'(jet_x_held[4*group]) + (PRODUCT_BITS+2)'(jet_x_held[4*group+1])
-                      + (PRODUCT_BITS+2)'(jet_x_held[4*group+2]) + (PRODUCT_BITS+2)'(jet_x_held[4*group+3]);
-      group_y[group] <= (PRODUCT_BITS+2)'(jet_y_held[4*group]) + (PRODUCT_BITS+2)'(jet_y_held[4*group+1])
-                      + (PRODUCT_BITS+2)'(jet_y_held[4*group+2]) + (PRODUCT_BITS+2)'(jet_y_held[4*group+3]);
-      group_et[group] <= (JET_ET_BITS+2)'(jet_et_held[4*group]) + (JET_ET_BITS+2)'(jet_et_held[4*group+1])
-                       + (JET_ET_BITS+2)'(jet_et_held[4*group+2]) + (JET_ET_BITS+2)'(jet_et_held[4*group+3]);
-      group_saturated[group] <= jet_saturated_held[4*group +: 4] != '0;
+    for (int pair = 0; pair < LANE_COUNT/2; pair++) begin
+      pair_x[pair] <= lane_pair(jet_x, pair);
+      pair_y[pair] <= lane_pair(jet_y, pair);
     end
 
-    cycle_x <= (PRODUCT_BITS+4)'(group_x[0]) + (PRODUCT_BITS+4)'(group_x[1])
-             + (PRODUCT_BITS+4)'(group_x[2]) + (PRODUCT_BITS+4)'(group_x[3]);
-    cycle_y <= (PRODUCT_BITS+4)'(group_y[0]) + (PRODUCT_BITS+4)'(group_y[1])
-             + (PRODUCT_BITS+4)'(group_y[2]) + (PRODUCT_BITS+4)'(group_y[3]);
+    for (int group = 0; group < 4; group++) begin
+      group_et[group] <= (JET_ET_BITS+2)'(jet_counted_et[4*group]) + (JET_ET_BITS+2)'(jet_counted_et[4*group+1])
+                       + (JET_ET_BITS+2)'(jet_counted_et[4*group+2]) + (JET_ET_BITS+2)'(jet_counted_et[4*group+3]);
+      group_saturated[group] <= jet_saturated[4*group +: 4] != '0;
+    end
+
+    for (int half = 0; half < 2; half++) begin
+      half_x[half] <= (PRODUCT_BITS+3)'(pair_x[4*half]) + (PRODUCT_BITS+3)'(pair_x[4*half+1])
+                    + (PRODUCT_BITS+3)'(pair_x[4*half+2]) + (PRODUCT_BITS+3)'(pair_x[4*half+3]);
+      half_y[half] <= (PRODUCT_BITS+3)'(pair_y[4*half]) + (PRODUCT_BITS+3)'(pair_y[4*half+1])
+                    + (PRODUCT_BITS+3)'(pair_y[4*half+2]) + (PRODUCT_BITS+3)'(pair_y[4*half+3]);
+    end
     cycle_et <= (JET_ET_BITS+4)'(group_et[0]) + (JET_ET_BITS+4)'(group_et[1])
               + (JET_ET_BITS+4)'(group_et[2]) + (JET_ET_BITS+4)'(group_et[3]);
     cycle_saturated <= group_saturated != '0;
@@ -435,36 +444,39 @@ module energy_sums
       jets_saturated <= 1'b0;
       jets_done <= 1'b0;
     end else begin
-      jets_x <= (jet_first[4] ? '0 : jets_x) + SUM_WIDTH'(cycle_x);
-      jets_y <= (jet_first[4] ? '0 : jets_y) + SUM_WIDTH'(cycle_y);
-      jets_et <= (jet_first[4] ? '0 : jets_et) + HT_WIDTH'(cycle_et);
-      jets_saturated <= (!jet_first[4] && jets_saturated) || cycle_saturated;
+      jets_x <= (jet_first[4] ? '0 : jets_x) + SUM_WIDTH'(half_x[0]) + SUM_WIDTH'(half_x[1]);
+      jets_y <= (jet_first[4] ? '0 : jets_y) + SUM_WIDTH'(half_y[0]) + SUM_WIDTH'(half_y[1]);
+      jets_et <= (jet_first[3] ? '0 : jets_et) + HT_WIDTH'(cycle_et);
+      jets_saturated <= (!jet_first[3] && jets_saturated) || cycle_saturated;
       jets_done <= jet_last[4];
     end
   end
 
-  // magnitudes
-  logic [SUM_BITS-1:0] met_value, mht_value;
+  // Magnitudes. MET starts at k = 133 and is ready at 144, MHT starts at 162, so both share
+  // one block. MET is kept from the end of its run until the copy to the outputs.
+  logic [SUM_BITS-1:0] magnitude_value, met_value;
+  logic                magnitude_done, met_running;
 
-  magnitude #(.SUM_WIDTH(SUM_WIDTH)) u_met (
+  magnitude #(.SUM_WIDTH(SUM_WIDTH)) u_magnitude (
     .core_clock       (core_clock),
     .core_reset       (core_reset),
-    .start            (tower_done),
-    .x_sum            (tower_x),
-    .y_sum            (tower_y),
-    .force_saturation (tower_any_saturated),
-    .result           (met_value)
+    .start            (tower_done || jets_done),
+    .x_sum            (jets_done ? jets_x : tower_x),
+    .y_sum            (jets_done ? jets_y : tower_y),
+    .force_saturation (jets_done ? jets_saturated : tower_any_saturated),
+    .result           (magnitude_value),
+    .done             (magnitude_done)
   );
 
-  magnitude #(.SUM_WIDTH(SUM_WIDTH)) u_mht (
-    .core_clock       (core_clock),
-    .core_reset       (core_reset),
-    .start            (jets_done),
-    .x_sum            (jets_x),
-    .y_sum            (jets_y),
-    .force_saturation (jets_saturated),
-    .result           (mht_value)
-  );
+  always_ff @(posedge core_clock or posedge core_reset) begin
+    if (core_reset) begin
+      met_running <= 1'b0;
+      met_value <= '0;
+    end else begin
+      if (tower_done || jets_done) met_running <= !jets_done;
+      if (magnitude_done && met_running) met_value <= magnitude_value;
+    end
+  end
 
   // results of the event, held until the copy to the outputs; the clamps are applied there
   logic [SUM_BITS-1:0]       tower_sum_result;
@@ -531,7 +543,7 @@ module energy_sums
       ht <= (ht_saturated_result || ht_result > HT_WIDTH'(SUM_SATURATED)) ? SUM_SATURATED : SUM_BITS'(ht_result);
       hx <= saturated(hx_result, component_over[2], component_negative[2]);
       hy <= saturated(hy_result, component_over[3], component_negative[3]);
-      mht <= mht_value;
+      mht <= magnitude_value;
       tower_saturated <= tower_saturated_result;
     end
   end

@@ -13,7 +13,8 @@ module magnitude
 
   // result is the value of the last iteration while it runs, eleven cycles after start, and
   // the held value after it
-  output logic [SUM_BITS-1:0]         result
+  output logic [SUM_BITS-1:0]         result,
+  output logic                        done
 );
 
   // The components are the sums shifted down by 9. A component outside 20 bits saturates
@@ -232,6 +233,7 @@ module magnitude
   assign last_iteration = running && iteration == 4'(ITERATIONS - 1);
   assign value_next = root_saturated ? SATURATED : root_next;
   assign result = last_iteration ? value_next : value;
+  assign done = last_iteration;
 
   always_ff @(posedge core_clock or posedge core_reset) begin
     if (core_reset) begin

@@ -25,7 +25,8 @@ module magnitude_tb;
     .x_sum            (x_sum),
     .y_sum            (y_sum),
     .force_saturation (force_saturation),
-    .result           (result)
+    .result           (result),
+    .done             ()
   );
 
   logic [RECORD_BITS-1:0] record [DEPTH];

@@ -220,10 +220,13 @@ def build(case, slots, release):
     # every event: rows, candidates and the status inputs that the framer samples at 174
     for number, event in enumerate(events):
         base = EVENT_CYCLES * number
+        # the row bus holds a row for four cycles, as the event image does
         for eta in range(24):
-            stimulus_line = stimulus[base + ROW_CYCLE + 4 * eta]
-            stimulus_line.update(row_valid=1, row_eta=eta,
-                         row_towers=sum(int(event.towers[eta, phi]) << (8 * phi) for phi in range(64)))
+            towers = sum(int(event.towers[eta, phi]) << (8 * phi) for phi in range(64))
+            for offset in range(4):
+                if base + ROW_CYCLE + 4 * eta + offset < total:
+                    stimulus[base + ROW_CYCLE + 4 * eta + offset].update(row_eta=eta, row_towers=towers)
+            stimulus[base + ROW_CYCLE + 4 * eta]["row_valid"] = 1
         for candidate in event.candidates:
             stimulus_line = stimulus[base + candidate.cycle]
             lane_word = (1 | (candidate.et << 1) | (candidate.eta << 15) | (candidate.phi << 20)
