@@ -95,6 +95,7 @@ module event_image
   (* keep *) logic       request_enable_own;
   (* keep *) logic [4:0] request_slot_own;
   (* keep *) logic [4:0] settings_slot;
+  (* keep *) logic       settings_take;
 
   for (genvar c = 0; c < REQUEST_COPIES; c++) begin : g_request_copy
     (* keep *) logic       enable_copy;
@@ -111,17 +112,18 @@ module event_image
   (* keep *) always_ff @(posedge core_clock) request_slot_own <= early_slot;
   (* keep *) always_ff @(posedge core_clock)
     if (early_request && early_slot != 5'(STATUS_SLOT)) settings_slot <= early_slot;
+  (* keep *) always_ff @(posedge core_clock) settings_take <= early_request && early_slot != 5'(STATUS_SLOT);
 
   // Settings of the row, from the bank that the event took at its row 0 request. The banks sit in
   // distributed RAM with rows at {eta[4:3], bank, eta[2:0]}, written a cycle after the settings
-  // block sends a row. The read is registered twice, so the row holds from k = 28 + 4 eta to
-  // 31 + 4 eta.
+  // block sends a row. The row is read at k = 26 + 4 eta and held until the bus register takes
+  // it at the end of 30 + 4 eta.
   logic        event_bank;
   logic        table_bank_held;
   logic [4:0]  table_row_held;
   logic [44:0] table_data_held;
   logic [44:0] settings_table [48];
-  logic [44:0] settings_read, settings_row;
+  logic [44:0] settings_read, row_settings;
 
   initial
     for (int row = 0; row < 24; row++)
@@ -150,10 +152,8 @@ module event_image
     if (core_reset) event_bank <= 1'b0;
     else if (request_now && slot_offset == 7'd0) event_bank <= table_bank;
 
-  always_ff @(posedge core_clock) begin
-    settings_read <= settings_table[{settings_slot[4:3], event_bank, settings_slot[2:0]}];
-    settings_row  <= settings_read;
-  end
+  always_ff @(posedge core_clock)
+    if (settings_take) settings_read <= settings_table[{settings_slot[4:3], event_bank, settings_slot[2:0]}];
 
   // the FIFOs read a cycle after the request and their data arrive a cycle after the read
   logic       read_valid;
@@ -260,7 +260,6 @@ module event_image
   logic         stage_valid [DISTRIBUTION_STAGES+1];
   logic [4:0]   stage_eta [DISTRIBUTION_STAGES+1];
   logic [511:0] stage_towers [DISTRIBUTION_STAGES+1];
-  logic [44:0]  stage_settings [DISTRIBUTION_STAGES+1];
 
   always_ff @(posedge core_clock or posedge core_reset)
     if (core_reset)
@@ -271,10 +270,7 @@ module event_image
     end
 
   always_ff @(posedge core_clock) begin
-    if (hold_valid) begin
-      stage_eta[0]      <= hold_slot;
-      stage_settings[0] <= settings_row;
-    end
+    if (hold_valid) stage_eta[0] <= hold_slot;
     // written as reset over enable so that the zeros use the flip-flop reset
     for (int link = 0; link < 32; link++)
       if (DISTRIBUTION_STAGES == 0) begin
@@ -285,14 +281,18 @@ module event_image
         else stage_towers[0][16*link +: 16] <= hold_data[16*link +: 16];
       end
     for (int d = 1; d <= DISTRIBUTION_STAGES; d++) begin
-      if (stage_valid[d-1]) begin
-        stage_eta[d]      <= stage_eta[d-1];
-        stage_settings[d] <= stage_settings[d-1];
-      end
+      if (stage_valid[d-1]) stage_eta[d] <= stage_eta[d-1];
       for (int link = 0; link < 32; link++)
         if (d < DISTRIBUTION_STAGES || bus_load[link])
           stage_towers[d][16*link +: 16] <= stage_towers[d-1][16*link +: 16];
     end
+  end
+
+  // settings bus register
+  if (DISTRIBUTION_STAGES == 0) begin : g_settings_direct
+    always_ff @(posedge core_clock) if (hold_valid) row_settings <= settings_read;
+  end else begin : g_settings_staged
+    always_ff @(posedge core_clock) if (stage_valid[DISTRIBUTION_STAGES-1]) row_settings <= settings_read;
   end
 
   // Far copies. Lanes 0, 1, 6 and 7 take columns from links 12-19 and 28-31 on the right half
@@ -345,8 +345,8 @@ module event_image
   assign row_valid       = stage_valid[DISTRIBUTION_STAGES];
   assign row_eta         = stage_eta[DISTRIBUTION_STAGES];
   assign row_towers      = stage_towers[DISTRIBUTION_STAGES];
-  assign row_scale       = stage_settings[DISTRIBUTION_STAGES][32:0];
-  assign row_calibration = stage_settings[DISTRIBUTION_STAGES][44:33];
+  assign row_scale       = row_settings[32:0];
+  assign row_calibration = row_settings[44:33];
 
   // Cyclic flags. The row on the bus (k = 31 to 34) is compared with the value of phi = 60+i in
   // cycle i. The four values come from the row at k = 29, one register on links 30 and 31, and
