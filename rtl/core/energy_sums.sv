@@ -80,8 +80,8 @@ module energy_sums
     endcase
   endfunction
 
-  // quarter selection; the count is 0 in the first cycle of a row, because rows are four
-  // cycles apart
+  // The quarter count is 0 in the first cycle of every row, because rows arrive four cycles
+  // apart, so row_valid only has to start it.
   logic [1:0]            row_quarter;
   logic                  row_last;
   logic [TOWER_BITS-1:0] quarter_tower [QUARTER_TOWERS];
@@ -128,7 +128,8 @@ module energy_sums
   logic [TOWER_BITS:0]          pair_sum [2*QUARTER_M];
   logic [TOWER_BITS+2:0]        quad_sum [QUARTER_M/2];
   logic [1:0]                   fold_quarter;
-  logic [4:0]                   fold_valid, fold_first, fold_last, fold_saturated;
+  logic [4:0]                   fold_valid, fold_first, fold_last;
+  logic [2:0]                   fold_saturated;
 
   always_ff @(posedge core_clock) begin
     for (int i = 0; i < QUARTER_M; i++) begin
@@ -156,7 +157,7 @@ module energy_sums
       fold_saturated[0] <= 1'b0;
       for (int position = 0; position < QUARTER_TOWERS; position++)
         if (quarter_tower[position] == TOWER_BITS'(TOWER_SATURATED)) fold_saturated[0] <= 1'b1;
-      fold_saturated[4:1] <= fold_saturated[3:0];
+      fold_saturated[2:1] <= fold_saturated[1:0];
       fold_valid <= {fold_valid[3:0], quarter_valid};
       fold_first <= {fold_first[3:0], quarter_first};
       fold_last <= {fold_last[3:0], quarter_last};
@@ -172,7 +173,7 @@ module energy_sums
   logic [QUARTER_M*2*TRIG_BITS-1:0] cos_products, sin_products;
   logic signed [2*TRIG_BITS:0]     cos_pair [2];
   logic signed [2*TRIG_BITS:0]     sin_pair [2];
-  logic [TOWER_BITS+3:0]           quarter_sum [3];
+  logic [TOWER_BITS+3:0]           quarter_sum;
   logic signed [2*TRIG_BITS+1:0]   quarter_x, quarter_y;
 
   // the factors are wires because Icarus drops the processes of a generate block in which a
@@ -229,12 +230,12 @@ module energy_sums
     end
     quarter_x <= (2*TRIG_BITS+2)'(cos_pair[0]) + (2*TRIG_BITS+2)'(cos_pair[1]);
     quarter_y <= (2*TRIG_BITS+2)'(sin_pair[0]) + (2*TRIG_BITS+2)'(sin_pair[1]);
-    quarter_sum[0] <= (TOWER_BITS+4)'(quad_sum[0]) + (TOWER_BITS+4)'(quad_sum[1]);
-    quarter_sum[1] <= quarter_sum[0];
-    quarter_sum[2] <= quarter_sum[1];
+    quarter_sum <= (TOWER_BITS+4)'(quad_sum[0]) + (TOWER_BITS+4)'(quad_sum[1]);
   end
 
-  // event totals
+  // event totals, with SumET and the saturation complete two cycles before the components
+  localparam int SHARE_STAGE = 2;
+
   logic signed [SUM_WIDTH-1:0] tower_x, tower_y;
   logic [SUM_BITS-1:0]         tower_sum;
   logic                        tower_any_saturated, tower_done;
@@ -251,9 +252,10 @@ module energy_sums
       if (fold_valid[FOLD_STAGES-1]) begin
         tower_x <= (fold_first[FOLD_STAGES-1] ? '0 : tower_x) + SUM_WIDTH'(quarter_x);
         tower_y <= (fold_first[FOLD_STAGES-1] ? '0 : tower_y) + SUM_WIDTH'(quarter_y);
-        tower_sum <= (fold_first[FOLD_STAGES-1] ? '0 : tower_sum) + SUM_BITS'(quarter_sum[2]);
-        tower_any_saturated <= (!fold_first[FOLD_STAGES-1] && tower_any_saturated)
-                               || fold_saturated[FOLD_STAGES-1];
+      end
+      if (fold_valid[SHARE_STAGE]) begin
+        tower_sum <= (fold_first[SHARE_STAGE] ? '0 : tower_sum) + SUM_BITS'(quarter_sum);
+        tower_any_saturated <= (!fold_first[SHARE_STAGE] && tower_any_saturated) || fold_saturated[SHARE_STAGE];
       end
     end
   end
@@ -274,8 +276,6 @@ module energy_sums
   logic [LANE_COUNT-1:0]             landed_valid, landed_saturated;
   logic [LANE_COUNT*JET_ET_BITS-1:0] landed_et;
   logic [2*LANE_COUNT-1:0]           landed_column;
-  logic [LANE_COUNT-1:0]             jet_saturated;
-  logic [JET_ET_BITS-1:0]            jet_counted_et [LANE_COUNT];
   logic [LANE_COUNT*PRODUCT_BITS-1:0] jet_x, jet_y;
   logic [4:0]                        jet_first, jet_last;
 
@@ -304,6 +304,13 @@ module energy_sums
       counts[lane] = {landed_valid[lane], group_window[lane / 4], landed_et[lane*JET_ET_BITS +: JET_ET_BITS]}
                      >= {2'b11, group_floor[lane / 4]};
 
+  // the ET of a candidate that does not count is zero from here on
+  logic [LANE_COUNT*JET_ET_BITS-1:0] counted_et;
+
+  always_comb
+    for (int lane = 0; lane < LANE_COUNT; lane++)
+      counted_et[lane*JET_ET_BITS +: JET_ET_BITS] = counts[lane] ? landed_et[lane*JET_ET_BITS +: JET_ET_BITS] : '0;
+
   (* keep *) always_ff @(posedge core_clock or posedge core_reset) begin
     if (core_reset) begin
       window_open <= 1'b0;
@@ -325,20 +332,7 @@ module energy_sums
       landed_column[2*lane +: 2] <= candidate_phi[6*lane +: 2];
   end
 
-  always_ff @(posedge core_clock or posedge core_reset) begin
-    if (core_reset) begin
-      jet_saturated <= '0;
-      for (int lane = 0; lane < LANE_COUNT; lane++) jet_counted_et[lane] <= '0;
-    end else begin
-      for (int lane = 0; lane < LANE_COUNT; lane++) begin
-        jet_counted_et[lane] <= counts[lane] ? landed_et[lane*JET_ET_BITS +: JET_ET_BITS] : '0;
-        jet_saturated[lane] <= counts[lane] && landed_saturated[lane];
-      end
-    end
-  end
-
   for (genvar lane = 0; lane < LANE_COUNT; lane++) begin : g_lane
-    logic [JET_ET_BITS-1:0]         counted_et;
     logic signed [TRIG_BITS-1:0]    jet_cos, jet_sin;
     logic signed [TRIG_BITS-1:0]    lane_cos [4];
     logic signed [TRIG_BITS-1:0]    lane_sin [4];
@@ -351,7 +345,6 @@ module energy_sums
       assign lane_sin[column_index] = sine(4*lane + column_index);
     end
 
-    assign counted_et = counts[lane] ? landed_et[lane*JET_ET_BITS +: JET_ET_BITS] : '0;
     assign jet_cos = lane_cos[landed_column[2*lane +: 2]];
     assign jet_sin = lane_sin[landed_column[2*lane +: 2]];
 
@@ -359,7 +352,7 @@ module energy_sums
       .A_BITS(JET_ET_BITS+1), .B_BITS(TRIG_BITS), .A_SIGNED(1'b1), .B_SIGNED(1'b1)
     ) x_multiplier (
       .core_clock (core_clock),
-      .a          ({1'b0, counted_et}),
+      .a          ({1'b0, counted_et[lane*JET_ET_BITS +: JET_ET_BITS]}),
       .b          (jet_cos),
       .product    (x_product)
     );
@@ -368,7 +361,7 @@ module energy_sums
       .A_BITS(JET_ET_BITS+1), .B_BITS(TRIG_BITS), .A_SIGNED(1'b1), .B_SIGNED(1'b1)
     ) y_multiplier (
       .core_clock (core_clock),
-      .a          ({1'b0, counted_et}),
+      .a          ({1'b0, counted_et[lane*JET_ET_BITS +: JET_ET_BITS]}),
       .b          (jet_sin),
       .product    (y_product)
     );
@@ -395,39 +388,45 @@ module energy_sums
     end
   end
 
-  // The products are added in lane pairs and then in two halves of eight lanes, and both
-  // halves go into the totals. ET and saturation are added in groups of four lanes and then
-  // over the cycle, a cycle ahead of the products, and go into their totals a cycle earlier.
-  logic signed [PRODUCT_BITS:0]     pair_x [LANE_COUNT/2];
-  logic signed [PRODUCT_BITS:0]     pair_y [LANE_COUNT/2];
-  logic signed [PRODUCT_BITS+2:0]   half_x [2];
-  logic signed [PRODUCT_BITS+2:0]   half_y [2];
-  logic [JET_ET_BITS+1:0]           group_et [4];
-  logic [3:0]                       group_saturated;
-  logic [JET_ET_BITS+3:0]           cycle_et;
-  logic                             cycle_saturated;
+  // The products are added in lane pairs and then in parts of three, three and two pairs,
+  // and the three parts go into the totals, so that no step adds more than three terms. ET
+  // and saturation are added in lane pairs from the landing registers and then in halves of
+  // eight lanes, two cycles ahead of the products, and go into their totals two cycles earlier.
+  localparam int PAIRS = LANE_COUNT / 2;
+
+  logic signed [PRODUCT_BITS:0]     pair_x [PAIRS];
+  logic signed [PRODUCT_BITS:0]     pair_y [PAIRS];
+  logic signed [PRODUCT_BITS+2:0]   part_x [3];
+  logic signed [PRODUCT_BITS+2:0]   part_y [3];
+  logic [JET_ET_BITS:0]             pair_et [PAIRS];
+  logic [JET_ET_BITS+2:0]           half_et [2];
+  logic [PAIRS-1:0]                 pair_saturated;
+  logic [1:0]                       half_saturated;
 
   always_ff @(posedge core_clock) begin
-    for (int pair = 0; pair < LANE_COUNT/2; pair++) begin
+    for (int pair = 0; pair < PAIRS; pair++) begin
       pair_x[pair] <= lane_pair(jet_x, pair);
       pair_y[pair] <= lane_pair(jet_y, pair);
+      pair_et[pair] <= (JET_ET_BITS+1)'(counted_et[2*pair*JET_ET_BITS +: JET_ET_BITS])
+                     + (JET_ET_BITS+1)'(counted_et[(2*pair+1)*JET_ET_BITS +: JET_ET_BITS]);
+      pair_saturated[pair] <= (counts[2*pair] && landed_saturated[2*pair])
+                              || (counts[2*pair+1] && landed_saturated[2*pair+1]);
     end
 
-    for (int group = 0; group < 4; group++) begin
-      group_et[group] <= (JET_ET_BITS+2)'(jet_counted_et[4*group]) + (JET_ET_BITS+2)'(jet_counted_et[4*group+1])
-                       + (JET_ET_BITS+2)'(jet_counted_et[4*group+2]) + (JET_ET_BITS+2)'(jet_counted_et[4*group+3]);
-      group_saturated[group] <= jet_saturated[4*group +: 4] != '0;
+    for (int part = 0; part < 2; part++) begin
+      part_x[part] <= (PRODUCT_BITS+3)'(pair_x[3*part]) + (PRODUCT_BITS+3)'(pair_x[3*part+1])
+                    + (PRODUCT_BITS+3)'(pair_x[3*part+2]);
+      part_y[part] <= (PRODUCT_BITS+3)'(pair_y[3*part]) + (PRODUCT_BITS+3)'(pair_y[3*part+1])
+                    + (PRODUCT_BITS+3)'(pair_y[3*part+2]);
     end
+    part_x[2] <= (PRODUCT_BITS+3)'(pair_x[6]) + (PRODUCT_BITS+3)'(pair_x[7]);
+    part_y[2] <= (PRODUCT_BITS+3)'(pair_y[6]) + (PRODUCT_BITS+3)'(pair_y[7]);
 
     for (int half = 0; half < 2; half++) begin
-      half_x[half] <= (PRODUCT_BITS+3)'(pair_x[4*half]) + (PRODUCT_BITS+3)'(pair_x[4*half+1])
-                    + (PRODUCT_BITS+3)'(pair_x[4*half+2]) + (PRODUCT_BITS+3)'(pair_x[4*half+3]);
-      half_y[half] <= (PRODUCT_BITS+3)'(pair_y[4*half]) + (PRODUCT_BITS+3)'(pair_y[4*half+1])
-                    + (PRODUCT_BITS+3)'(pair_y[4*half+2]) + (PRODUCT_BITS+3)'(pair_y[4*half+3]);
+      half_et[half] <= (JET_ET_BITS+3)'(pair_et[4*half]) + (JET_ET_BITS+3)'(pair_et[4*half+1])
+                     + (JET_ET_BITS+3)'(pair_et[4*half+2]) + (JET_ET_BITS+3)'(pair_et[4*half+3]);
+      half_saturated[half] <= pair_saturated[4*half +: 4] != '0;
     end
-    cycle_et <= (JET_ET_BITS+4)'(group_et[0]) + (JET_ET_BITS+4)'(group_et[1])
-              + (JET_ET_BITS+4)'(group_et[2]) + (JET_ET_BITS+4)'(group_et[3]);
-    cycle_saturated <= group_saturated != '0;
   end
 
   localparam int HT_WIDTH = 25;
@@ -444,10 +443,10 @@ module energy_sums
       jets_saturated <= 1'b0;
       jets_done <= 1'b0;
     end else begin
-      jets_x <= (jet_first[4] ? '0 : jets_x) + SUM_WIDTH'(half_x[0]) + SUM_WIDTH'(half_x[1]);
-      jets_y <= (jet_first[4] ? '0 : jets_y) + SUM_WIDTH'(half_y[0]) + SUM_WIDTH'(half_y[1]);
-      jets_et <= (jet_first[3] ? '0 : jets_et) + HT_WIDTH'(cycle_et);
-      jets_saturated <= (!jet_first[3] && jets_saturated) || cycle_saturated;
+      jets_x <= (jet_first[4] ? '0 : jets_x) + SUM_WIDTH'(part_x[0]) + SUM_WIDTH'(part_x[1]) + SUM_WIDTH'(part_x[2]);
+      jets_y <= (jet_first[4] ? '0 : jets_y) + SUM_WIDTH'(part_y[0]) + SUM_WIDTH'(part_y[1]) + SUM_WIDTH'(part_y[2]);
+      jets_et <= (jet_first[2] ? '0 : jets_et) + HT_WIDTH'(half_et[0]) + HT_WIDTH'(half_et[1]);
+      jets_saturated <= (!jet_first[2] && jets_saturated) || half_saturated != '0;
       jets_done <= jet_last[4];
     end
   end
