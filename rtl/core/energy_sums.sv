@@ -285,16 +285,13 @@ module energy_sums
   // and is taken a cycle later here, before the window opens.
   logic [3:0]             group_window;
   logic [JET_ET_BITS-1:0] group_floor [4];
-  logic [JET_ET_BITS-1:0] ht_floor;
   logic [LANE_COUNT-1:0]  counts;
-
-  assign ht_floor = (ht_threshold == '0) ? JET_ET_BITS'(1) : ht_threshold;
 
   for (genvar group = 0; group < 4; group++) begin : g_window
     (* keep *) logic                   window_copy;
     (* keep *) logic [JET_ET_BITS-1:0] floor_copy;
     (* keep *) always_ff @(posedge core_clock) window_copy <= window_open;
-    (* keep *) always_ff @(posedge core_clock) floor_copy <= ht_floor;
+    (* keep *) always_ff @(posedge core_clock) floor_copy <= (ht_threshold == '0) ? JET_ET_BITS'(1) : ht_threshold;
     assign group_window[group] = window_copy;
     assign group_floor[group] = floor_copy;
   end
