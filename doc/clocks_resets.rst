@@ -269,9 +269,10 @@ equal inputs into one. A unit therefore leaves reset two cycles after its domain
 reaches it in that time is dropped as if it came during the reset.
 
 Registers that only copy a reset register to places across the die have no reset of their own: the
-request copies, row flags, bus load enables and seam values of the event image, and the pair copies
-of the sorter. Their sources are reset, and they hold the reset values one cycle later, long before
-their unit leaves reset.
+request copies, settings index and its load flag, row flags, bus load enables and seam values of the
+event image, the pair copies of the sorter, and the window and threshold copies of the energy sums.
+Their sources are reset, and they hold the reset values one cycle later, long before their unit
+leaves reset.
 
 Clock crossings
 ---------------

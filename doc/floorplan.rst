@@ -41,7 +41,7 @@ The bands are rows 2-30, 24-50, 44-72 and 66-93. Lane k uses the towers of links
 pair of lanes lies beside the cluster of its own two links and the neighbours of that cluster. The
 sorter takes the candidates of all sixteen lanes and is placed near the top of the middle columns,
 with the framer below it, towards the output pins of the right edge (rows 35-38). The energy sums
-are left free. Their 44 multipliers are spread along the DSP rows, and a floorplan that gave the
+are left free. Their 42 multipliers are spread along the DSP rows, and a floorplan that gave the
 sums rows 40-93 of the middle columns, with the sorter and the framer above them, left the static
 placer's legalisation running for more than 12 minutes.
 

@@ -86,8 +86,9 @@ at k = 126.
 ``DISTRIBUTION_STAGES`` (0, 1 or 2, default 2) sets how many of the three registers between the FIFO
 data and the lanes lie after the row assembly. The others hold the FIFO data in front of it, so the
 row reaches the lanes at k = 31 + 4η for every value, and the cyclic flags at k = 39 + 4η. Only the
-last register, the bus, is loaded once a row (at k = 30 + 4η) and holds the row for four cycles.
-The registers in front of it take their input every cycle, and the row assembly replaces the data
+last register, the bus, is loaded once a row (at k = 30 + 4η) and holds the row for four cycles. The
+energy sums rely on that hold and read one quarter of the row in each of the four cycles. The
+registers in front of the bus take their input every cycle, and the row assembly replaces the data
 of a missing link by zeros through the flip-flop reset, driven by ``read_missing`` of that link.
 
 The cyclic unit compares the row on the bus (k = 31 to 34) with the value of φ = 60+i in cycle i,
@@ -100,10 +101,11 @@ The image holds two banks of the settings rows in distributed RAM (48 rows of 45
 {η[4:3], bank, η[2:0]}). The settings block writes a row into the bank that no event uses, and the
 image registers the write port once before the RAM, so a row lands two edges after the settings
 block decides it. An event takes ``table_bank`` at k = 24, the cycle that decides its row 0 request,
-and reads all its rows from that bank. The row is read from a copy of the request slot at
-k = 26 + 4η and registered twice, so it holds from k = 28 + 4η to 31 + 4η and reaches the lanes with
-the towers. A bank is therefore in use from k = 24 to k = 118 of each event that took it. The
-settings block keeps its row writes out of that window (see the specification, Settings).
+and reads all its rows from that bank. The row is read at k = 26 + 4η from a copy of the request
+slot into a register that holds it until the bus register of the settings takes it at the end of
+k = 30 + 4η, with the towers, so no other register lies between the RAM and the lanes. A bank is
+therefore in use from k = 24 to k = 118 of each event that took it. The settings block keeps its
+row writes out of that window (see the specification, Settings).
 
 Placement
 ~~~~~~~~~
@@ -335,14 +337,15 @@ Resources
 
 Figures from ``make ooc-lane`` on the tree of 7da5ca6: Yosys 0.69 ``synth_ecp5 -nowidelut``,
 nextpnr-ecp5 0.11.1 out of context at 160 MHz on the LFE5U-85F, speed 8, four seeds each. LUT4s
-are counted by nextpnr before packing (logic, carry and RAM LUTs), TRELLIS_COMB after packing.
+are counted by nextpnr before packing (logic, carry and RAM LUTs), TRELLIS_COMB after packing. The
+event image row is from the tree of 485bbbf (runs/sums_flip_flops).
 
 ================= ======= ============ ===== ===== ========== ====================
 Design            LUT4    TRELLIS_COMB FF    EBR   MULT18X18D Achieved fmax (MHz)
 ================= ======= ============ ===== ===== ========== ====================
 jet lane 15       1,223   1,447        1,912 4     2          178.3 to 182.9
 jet lane 5        1,112   1,320        1,873 4     2          170.3 to 180.5
-event image       1,955   1,985        3,109 0     0          245.5 to 261.3
+event image       1,368   1,398        2,936 0     0          248.5 to 264.5
 ================= ======= ============ ===== ===== ========== ====================
 
 Verification

@@ -133,40 +133,51 @@ therefore fold into U = T[m] − T[32+m] and V = T[63−m] − T[31−m], and
 
   Ex·512 = Σ COS[m]·(U + V),  Ey·512 = Σ SIN[m]·(U − V)
 
-summed over m and the 24 rows. A row is loaded in quarter order and shifted by a quarter each
-cycle, so each cycle folds one quarter (four values of m) without a wide selection, multiplies with
-eight MULT18X18D and adds the quarter into the totals with the quarter's share of SumET and its
-saturation. The folded terms and their factors go straight into the multipliers' input registers,
-and each product passes the multiplier's output register and one fabric register. The totals of
-row 23 are complete at k = 134, the results are taken there, and MET follows at k = 145.
+summed over m and the 24 rows. The row bus holds a row for four cycles, and in each of them the
+sums select one quarter of the row (four values of m), fold it, multiply with eight MULT18X18D and
+add the quarter into the totals with the quarter's share of SumET and its saturation. The row is
+not copied into the sums. A two-bit count that starts with ``row_valid`` selects the quarter, which
+is registered before the fold. The folded terms and their factors go straight into the
+multipliers' input registers, and the products are added in pairs as they leave the multipliers'
+output registers, because the route from the DSP row leaves time for one carry chain only. The
+totals of row 23 are complete at k = 133, the results are taken there, and MET follows at k = 144.
 
 Jets
 ~~~~
 
-Each lane has two multipliers that form ET·COS and ET·SIN. The port ET goes straight into their
-input registers, with the COS and SIN of its φ picked from the lane's four table entries
-(φ = 4·lane + φ[1:0]; a lane owns its four columns, so φ[5:2] is not read). The ports are also
-registered beside the sums, and the window flag once for every four lanes, and from those registers
-a candidate counts when
-it is valid, in the window and its ET is not zero and reaches ``HT_THRESHOLD``. A candidate that
-does not count clears its products in the fabric register that follows each multiplier's output
-register, and its ET and saturation are not added. Groups of four lanes are added, then the four
-groups, then the cycle's share goes into the totals.
+The candidate ports are registered beside the sums (the landing), with φ[1:0] only, because a lane
+owns its four columns (φ = 4·lane + φ[1:0]). The window flag and ``max(HT_THRESHOLD, 1)`` are
+registered once for every four lanes. A landed candidate counts when it is valid, in the window and
+its ET is not zero and reaches ``HT_THRESHOLD``, which is one comparison of {valid, window, ET}
+against {1, 1, max(HT_THRESHOLD, 1)} and thus one carry chain. The threshold copy follows
+``HT_THRESHOLD`` a cycle late, which is outside the window because the settings load it at k = 50.
+
+Each lane has two multipliers that form ET·COS and ET·SIN. The landed ET goes into their input
+registers in the cycle after the landing, or zero when the candidate does not count, with the COS
+and SIN of its φ picked from the lane's four table entries. The products leave the multipliers'
+output registers into sums of lane pairs, the pairs are added in parts of three, three and two
+pairs, and the three parts go into the totals, so that no step after the DSP row adds more than
+three terms. The ET and saturation of the counted candidates are added in lane pairs straight from
+the landing registers and then in halves of eight lanes, and go into their totals two cycles ahead
+of the products.
 
 Magnitudes
 ~~~~~~~~~~
 
-MET and MHT each have a ``magnitude`` block. It takes the 20-bit components from bits 28 to 9 of the
-totals and saturates when a total is outside 20 bits or when the square sum reaches 2³⁸. A component
-is split into a signed 3-bit high part and an unsigned 17-bit low part. The low square takes one
-multiplier, which registers the low part at its input and whose product is registered in the
-fabric beside the sum of squares, and the high square and the cross term high·low are small logic,
-so x² + y² comes from four terms through two carry-save layers and one carry chain. The root takes
-its first three bits, the remainder and 3·root + 1 from a 64-entry constant table of the top six
-radicand bits, looked up by equality so that it becomes LUTs rather than comparison chains, and then
-eight radix-4 steps of two bits each. A step makes three trial subtractions, and a running
-3·root + 1 keeps the third trial free of an adder. The result is ready eleven cycles after the
-start.
+MET and MHT share one ``magnitude`` block, because MET runs from k = 133 to 144 and MHT from 162 to
+173. The block takes the totals of the towers on its start at ``tower_done`` and those of the jets
+on its start at ``jets_done``. MET is registered at the end of its run and held until the copy to
+the outputs, and MHT goes from the last step of the root straight to the output register. The block
+takes the 20-bit components from bits 28 to 9 of the totals and saturates when a total is outside 20
+bits or when the square sum reaches 2³⁸. A component is split into a signed 3-bit high part and an
+unsigned 17-bit low part. The low square takes one multiplier, which registers the low part at its
+input and whose product is registered in the fabric beside the sum of squares, and the high square
+and the cross term high·low are small logic, so x² + y² comes from four terms through two carry-save
+layers and one carry chain. The root takes its first three bits, the remainder and 3·root + 1 from a
+64-entry constant table of the top six radicand bits, looked up by equality so that it becomes LUTs
+rather than comparison chains, and then eight radix-4 steps of two bits each. A step makes three
+trial subtractions, and a running 3·root + 1 keeps the third trial free of an adder. The result is
+ready eleven cycles after the start.
 
 MHT must be complete between the last candidate at k = 156 and the results at 174. The pipeline has
 no cycle to spare:
@@ -175,11 +186,11 @@ no cycle to spare:
 k     Step
 ===== =========================================================
 156   last candidate on a lane port
-157   ET and COS, SIN in the multipliers' input registers, port landed
-158   products in the multipliers' output registers, candidate counted
-159   products kept or cleared in their fabric register
-160   sums of four lanes
-161   sum of the cycle
+157   port landed
+158   candidate counted, ET or zero and COS, SIN in the multipliers' input registers
+159   products in the multipliers' output registers
+160   sums of lane pairs
+161   sums of the three parts
 162   totals complete, magnitude starts
 163   low parts in the multipliers, cross-term shares
 164   low squares and cross terms registered
@@ -198,7 +209,8 @@ Port                     Bits       Dir  Meaning
 ``event_cycle``          7          in   k mod 108
 ``row_valid``            1          in   row bus, a row every 4 cycles from k = 31
 ``row_eta``              5          in   η of the row; η = 0 starts the totals
-``row_towers``           512        in   tower φ at bits 8φ+7 to 8φ
+``row_towers``           512        in   tower φ at bits 8φ+7 to 8φ, held for four cycles
+                                         from ``row_valid``
 ``candidate_valid``      16         in   as for the sorter
 ``candidate_et``         16·14      in
 ``candidate_phi``        16·6       in   only bits 1:0 of each lane are read
@@ -276,23 +288,24 @@ Resources
 
 Figures from ``make ooc-sorter``: Yosys 0.69 ``synth_ecp5 -nowidelut`` and nextpnr-ecp5 0.11.1 out
 of context at 160 MHz on four seeds. LUT4 and CCU2C are counted before packing, TRELLIS_COMB and FF
-after it.
+after it. The energy sums row is from the tree of 51fd834 (runs/sums_flip_flops).
 
 ================= ===== ===== ============ ===== ========== ===================
 Unit              LUT4  CCU2C TRELLIS_COMB FF    MULT18X18D fmax (MHz)
 ================= ===== ===== ============ ===== ========== ===================
 sorter, 12 slots  2,075 376   2,957        2,484 0          197.0 to 205.3
 sorter, 16 slots  3,310 478   4,424        3,930 0          172.3 to 194.5
-energy sums       3,742 761   5,602        4,266 44         180.2 to 189.6
+energy sums       2,300 914   4,518        2,458 42         166.0 to 175.0
 output framer     1,063 17    1,123        295   0          183.6 to 197.8
 ================= ===== ===== ============ ===== ========== ===================
 
 The sorter and the framer of both links take 4,080 TRELLIS_COMB for twelve slots against the 9,500
-LUT4s of the resource plan, whose sorter figure assumed 312 comparisons. The energy sums take 5,602
-against a plan of 3,000 and 44 of their 68 multipliers: the per-lane jet products, their adder tree
-and the two magnitude blocks are the larger parts. Every multiplier of the sums uses its own input
-registers, and all but the four low squares their output registers, so no path carries the 3.07 ns
-of the array between two fabric routes.
+LUT4s of the resource plan, whose sorter figure assumed 312 comparisons. The energy sums take 4,518
+against a plan of 3,000 and 42 of their 68 multipliers: the per-lane jet products and their adder
+tree are the larger part. Every multiplier of the sums uses its own input registers, and all but
+the two low squares their output registers, so no path carries the 3.07 ns of the array between
+two fabric routes. The limiting paths are the magnitude's first root bits and the count decision
+into the input registers of the jet multipliers.
 
 Verification
 ------------
