@@ -118,34 +118,7 @@ module jet_lane #(
       end
     end
 
-  logic [71:0] seed_window;
-  always_comb
-    for (int i = 0; i < 9; i++) seed_window[8*i +: 8] = window[3+i];
-
-  logic       seed_valid, seed_parity, seed_saturated;
-  logic [4:0] seed_eta;
-  logic [1:0] seed_position;
-
-  lane_seed #(.LANE(LANE)) seed (
-    .core_clock,
-    .core_reset,
-    .window_valid    (position_valid),
-    .window_position (position),
-    .window_eta      (position_eta),
-    .window_parity   (row_parity),
-    .window_towers   (seed_window),
-    .cyclic_valid    (landed_cyclic_valid),
-    .cyclic_eta      (landed_cyclic_eta),
-    .cyclic_flags    (landed_cyclic),
-    .seed_threshold,
-    .seed_valid,
-    .seed_eta,
-    .seed_parity,
-    .seed_position,
-    .seed_saturated
-  );
-
-  // row sums: 9 columns around the seed and the 3-column phi strips
+  // stages behind the window, shared by the row sums and the seed stage
   logic        s1_valid, s2_valid, p_valid;
   logic [1:0]  s1_position, s2_position, p_position;
   logic [4:0]  s1_eta, s2_eta, p_eta;
@@ -171,6 +144,35 @@ module jet_lane #(
     else          p_eta <= 5'd31;
   end
 
+  logic [71:0] seed_window;
+  always_comb
+    for (int i = 0; i < 9; i++) seed_window[8*i +: 8] = window[3+i];
+
+  logic       seed_valid, seed_parity, seed_saturated;
+  logic [4:0] seed_eta;
+  logic [1:0] seed_position;
+
+  lane_seed #(.LANE(LANE)) seed (
+    .core_clock,
+    .core_reset,
+    .window_position (position),
+    .window_towers   (seed_window),
+    .entry_valid     (p_valid),
+    .entry_position  (p_position),
+    .entry_eta       (p_eta),
+    .entry_parity    (p_parity),
+    .cyclic_valid    (landed_cyclic_valid),
+    .cyclic_eta      (landed_cyclic_eta),
+    .cyclic_flags    (landed_cyclic),
+    .seed_threshold,
+    .seed_valid,
+    .seed_eta,
+    .seed_parity,
+    .seed_position,
+    .seed_saturated
+  );
+
+  // row sums: 9 columns around the seed and the 3-column phi strips
   function automatic logic [9:0] triple(input logic [7:0] a, input logic [7:0] b, input logic [7:0] c);
     return 10'(a) + 10'(b) + 10'(c);
   endfunction
@@ -262,26 +264,21 @@ module jet_lane #(
       written_parity <= p_parity;
     end
 
-  // scale and calibration of each row, kept until its jets are done; held at the landing and
-  // written in the cycle after it, from the lane's own eta and parity registers
+  // Scale and calibration of each row, kept until its jets are done. They are written at the
+  // landing, because the bus holds them only up to the cycle in which the row is taken. The
+  // parity of a row 0 is the one that it flips.
   logic [3:0]  write_slot, scale_slot, calibration_slot;
   logic [32:0] scale_memory [16];
   logic [11:0] calibration_memory [16];
-  logic [32:0] held_scale;
-  logic [11:0] held_calibration;
+  logic        landed_parity;
 
-  assign write_slot = position_eta[3:0] + {row_parity, 3'b000};
+  assign landed_parity = row_parity ^ (landed_eta == 5'd0);
+  assign write_slot    = landed_eta[3:0] + {landed_parity, 3'b000};
 
   always_ff @(posedge core_clock)
     if (landed_valid) begin
-      held_scale       <= landed_scale;
-      held_calibration <= landed_calibration;
-    end
-
-  always_ff @(posedge core_clock)
-    if (position_valid && position == 2'd0) begin
-      scale_memory[write_slot]       <= held_scale;
-      calibration_memory[write_slot] <= held_calibration;
+      scale_memory[write_slot]       <= landed_scale;
+      calibration_memory[write_slot] <= landed_calibration;
     end
 
   lane_jet #(.LANE(LANE)) jet (

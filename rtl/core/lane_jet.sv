@@ -167,13 +167,11 @@ module lane_jet #(
   // the largest strip, lowest number first among equals: the larger of each pair, then the
   // larger of the two
   logic        d1_valid, d2_valid, d3_valid;
-  logic [14:0] d1_window, d2_window, d3_window;
   logic [13:0] d1_pair [2];
   logic [12:0] d1_larger [2];
   logic        d1_first_is_0;
 
   always_ff @(posedge core_clock) begin
-    d1_window     <= window_sum;
     d1_pair[0]    <= {1'b0, strip[0]} + {1'b0, strip[1]};
     d1_pair[1]    <= {1'b0, strip[2]} + {1'b0, strip[3]};
     d1_first_is_0 <= strip[0] >= strip[1];
@@ -195,12 +193,10 @@ module lane_jet #(
   logic [10:0] d3_scale;
 
   always_ff @(posedge core_clock) begin
-    d2_window  <= d1_window;
     d2_total   <= {1'b0, d1_pair[0]} + {1'b0, d1_pair[1]};
     d2_dropped <= dropped_sum;
     d2_class   <= drop_class;
 
-    d3_window <= d2_window;
     d3_kept   <= d2_total - {2'b00, d2_dropped};
     d3_scale  <= scale_row[11*d2_class +: 11];
   end
@@ -209,9 +205,9 @@ module lane_jet #(
   // own input registers (stages p1 and p2), and its product goes into a fabric register, so
   // that no cycle holds both routes to the DSP row and the array.
   logic        p1_valid, m1_valid, m2_valid, p2_valid, m3_valid;
-  logic [14:0] p1_window, m1_window, m2_energy;
+  logic [14:0] m2_energy;
   logic [15:0] m1_pileup;
-  logic [10:0] m2_pileup, p2_pileup, m3_pileup;
+  logic [10:0] m2_pileup;
   logic [18:0] m3_energy;
   logic [11:0] m2_calibration;
   // verilator lint_off UNUSEDSIGNAL
@@ -233,49 +229,40 @@ module lane_jet #(
     .product    (energy_product)
   );
 
-  // the borrow of one subtraction floors the energy at zero
+  // The borrow of one subtraction floors the energy at zero. The window sum comes straight
+  // from its register, which the next jet loads no earlier than x+10.
   // verilator lint_off UNUSEDSIGNAL
   logic [16:0] energy_difference;
   // verilator lint_on UNUSEDSIGNAL
 
-  assign energy_difference = 17'(m1_window) - 17'(m1_pileup);
+  assign energy_difference = 17'(window_sum) - 17'(m1_pileup);
+
+  // the pileup field is held from x+10 to the candidate at x+13
+  always_ff @(posedge core_clock)
+    if (m1_valid) m2_pileup <= (m1_pileup > 16'd2047) ? 11'd2047 : m1_pileup[10:0];
 
   always_ff @(posedge core_clock) begin
-    p1_window <= d3_window;
-    m1_window <= p1_window;
     m1_pileup <= pileup_product[25:10];
 
     m2_energy <= energy_difference[16] ? 15'd0 : energy_difference[14:0];
-    m2_pileup <= (m1_pileup > 16'd2047) ? 11'd2047 : m1_pileup[10:0];
     m2_calibration <= calibration_row;
 
-    p2_pileup <= m2_pileup;
     m3_energy <= energy_product[26:8];
-    m3_pileup <= p2_pileup;
   end
 
-  // context of each jet, one per stage
-  localparam int STAGES = 12;
-  logic [4:0] context_eta [STAGES];
-  logic       context_parity [STAGES], context_saturated [STAGES];
-  logic [1:0] context_position [STAGES];
+  // Context of the jet in flight. The takes of a lane are at least seven cycles apart (rows
+  // 16 and 21), so the take registers still hold the jet at x+7, when its scale is read, and a
+  // second copy taken then holds it to the calibration read at x+10 and the candidate at x+13.
+  logic [4:0] late_eta;
+  logic       late_parity, late_saturated;
+  logic [1:0] late_position;
 
-  always_ff @(posedge core_clock) begin
-    context_eta[0]        <= jet_eta;
-    context_parity[0]     <= jet_parity;
-    context_position[0]   <= jet_position;
-    context_saturated[0]  <= jet_saturated;
-    for (int i = 1; i < STAGES; i++) begin
-      context_eta[i]       <= context_eta[i-1];
-      context_parity[i]    <= context_parity[i-1];
-      context_position[i]  <= context_position[i-1];
-      context_saturated[i] <= context_saturated[i-1];
-    end
-  end
+  always_ff @(posedge core_clock)
+    if (d2_valid) {late_eta, late_parity, late_position, late_saturated}
+                    <= {jet_eta, jet_parity, jet_position, jet_saturated};
 
-  // context index i holds the jet whose read started i+2 cycles ago
-  assign scale_slot       = settings_slot(context_eta[5][3:0], context_parity[5]);
-  assign calibration_slot = settings_slot(context_eta[8][3:0], context_parity[8]);
+  assign scale_slot       = settings_slot(jet_eta[3:0], jet_parity);
+  assign calibration_slot = settings_slot(late_eta[3:0], late_parity);
 
   always_ff @(posedge core_clock or posedge core_reset)
     if (core_reset) begin
@@ -302,7 +289,7 @@ module lane_jet #(
   logic [13:0] energy;
   logic        saturated;
 
-  assign saturated = context_saturated[11];
+  assign saturated = late_saturated;
   assign energy    = (m3_energy[18:14] != 5'd0) ? 14'd16383 : m3_energy[13:0];
 
   always_ff @(posedge core_clock or posedge core_reset)
@@ -316,9 +303,9 @@ module lane_jet #(
     end else begin
       candidate_valid     <= m3_valid && (saturated || energy != 14'd0);
       candidate_et        <= saturated ? 14'd16383 : energy;
-      candidate_eta       <= context_eta[11];
-      candidate_phi       <= 6'(4*LANE) + 6'(context_position[11]);
-      candidate_pileup    <= m3_pileup;
+      candidate_eta       <= late_eta;
+      candidate_phi       <= 6'(4*LANE) + 6'(late_position);
+      candidate_pileup    <= m2_pileup;
       candidate_saturated <= saturated;
     end
 

@@ -4,11 +4,14 @@ module lane_seed #(
   input  logic        core_clock,
   input  logic        core_reset,
 
-  input  logic        window_valid,
   input  logic [1:0]  window_position,
-  input  logic [4:0]  window_eta,
-  input  logic        window_parity,
   input  logic [71:0] window_towers,
+
+  // the same position three cycles later, as it leaves the third max stage
+  input  logic        entry_valid,
+  input  logic [1:0]  entry_position,
+  input  logic [4:0]  entry_eta,
+  input  logic        entry_parity,
 
   // verilator lint_off UNUSEDSIGNAL
   // only the seam lane uses the cyclic flags
@@ -38,30 +41,16 @@ module lane_seed #(
 
   // row maxima around one seed position a cycle; the schedule registers are the same in
   // every lane, and keep stops synthesis from merging them across lanes
-  logic       m1_valid, m2_valid, m3_valid, m4_valid;
-  logic [1:0] m1_position, m2_position, m3_position, m4_position;
-  logic [4:0] m1_eta, m2_eta, m3_eta, m4_eta;
-  logic       m1_parity, m2_parity, m3_parity, m4_parity;
+  logic       m4_valid, m4_parity;
+  logic [1:0] m4_position;
+  logic [4:0] m4_eta;
 
   (* keep *) always_ff @(posedge core_clock or posedge core_reset)
-    if (core_reset) begin
-      m1_valid <= 1'b0;
-      m2_valid <= 1'b0;
-      m3_valid <= 1'b0;
-      m4_valid <= 1'b0;
-    end else begin
-      m1_valid <= window_valid;
-      m2_valid <= m1_valid;
-      m3_valid <= m2_valid;
-      m4_valid <= m3_valid;
-    end
+    if (core_reset) m4_valid <= 1'b0;
+    else            m4_valid <= entry_valid;
 
-  (* keep *) always_ff @(posedge core_clock) begin
-    {m1_position, m1_eta, m1_parity} <= {window_position, window_eta, window_parity};
-    {m2_position, m2_eta, m2_parity} <= {m1_position, m1_eta, m1_parity};
-    {m3_position, m3_eta, m3_parity} <= {m2_position, m2_eta, m2_parity};
-    {m4_position, m4_eta, m4_parity} <= {m3_position, m3_eta, m3_parity};
-  end
+  (* keep *) always_ff @(posedge core_clock)
+    {m4_position, m4_eta, m4_parity} <= {entry_position, entry_eta, entry_parity};
 
   logic [7:0] m1_left [2], m1_right [2], m1_seed;
   logic [7:0] m2_left, m2_right, m2_seed;
@@ -96,9 +85,11 @@ module lane_seed #(
 
   if (SEAM) begin : g_seam
     logic [3:0] m1_greater, m1_equal;
+    logic [1:0] m1_position;
     logic       m2_relaxed, m3_relaxed;
 
     always_ff @(posedge core_clock) begin
+      m1_position <= window_position;
       for (int d = 0; d < 4; d++) begin
         m1_greater[d] <= tower[4] > tower[5+d];
         m1_equal[d]   <= tower[4] == tower[5+d];
