@@ -108,19 +108,27 @@ module lane_seed #(
   end
 
   // The positions leave the row stage one a cycle, so the same position of row r-k is 4k
-  // entries back in the history. A seed is compared with the four rows below it when it
-  // enters, and with each of the four rows above it as that row enters.
-  localparam int DEPTH = 20;
+  // entries back in the row maxima. A seed is compared with the four rows below it when it
+  // enters. Only one position of a row can pass its own row test, because the four seeds lie in
+  // each other's window, so the history keeps one record per row: that seed (or none), its
+  // position and its test bits. Each record is compared with the four rows above it as their
+  // positions enter, and the records move down one row after the last position of a row.
+  logic [7:0] row_max_line [16];
+  logic [4:1] below_ok, above_ok, above_kept;
 
-  logic [7:0]       seed_line [DEPTH];
-  logic [7:0]       row_max_line [16];
-  logic [DEPTH-1:0] strict_line, relaxed_line, saturated_line;
-  logic [4:1]       below_ok, above_ok;
+  logic [7:0] forming_seed;
+  logic [1:0] forming_position;
+  logic       forming_strict, forming_relaxed, forming_saturated;
+  logic [7:0] history_seed [1:5];
+  logic [1:0] history_position [1:5];
+  logic [5:1] history_strict, history_relaxed, history_saturated;
 
   // rows below row 0 belong to the event before
   always_comb begin
     for (int k = 1; k <= 4; k++) below_ok[k] = m4_seed >= row_max_line[4*k-1] || m4_eta < 5'(k);
-    for (int k = 1; k <= 4; k++) above_ok[k] = seed_line[4*k-1] > m4_row_max;
+    for (int k = 1; k <= 4; k++) above_ok[k] = history_seed[k] > m4_row_max;
+    for (int k = 1; k <= 4; k++)
+      above_kept[k] = !m4_valid || history_position[k] != m4_position || above_ok[k];
   end
 
   // Rows 20 to 23 are decided in the drain, which has no seed values at hand, so their
@@ -131,25 +139,60 @@ module lane_seed #(
   assign threshold          = (seed_threshold == 8'd0) ? 8'd1 : seed_threshold;
   assign entry_threshold_ok = m4_eta < 5'd20 || m4_seed >= threshold;
 
+  logic entry_strict, entry_relaxed, entry_passes, row_end, history_shift;
+
+  assign entry_strict  = m4_ok_strict & (&below_ok) & entry_threshold_ok;
+  assign entry_relaxed = m4_ok_relaxed & (&below_ok) & entry_threshold_ok;
+  assign entry_passes  = entry_strict | entry_relaxed;
+  assign row_end       = m4_valid && m4_position == 2'd3;
+
   always_ff @(posedge core_clock)
     if (m4_valid) begin
-      seed_line[0]      <= m4_seed;
-      row_max_line[0]   <= m4_row_max;
-      strict_line[0]    <= m4_ok_strict & (&below_ok) & entry_threshold_ok;
-      relaxed_line[0]   <= m4_ok_relaxed & (&below_ok) & entry_threshold_ok;
-      saturated_line[0] <= m4_seed == 8'd255;
-      for (int i = 1; i < DEPTH; i++) seed_line[i] <= seed_line[i-1];
+      row_max_line[0] <= m4_row_max;
       for (int i = 1; i < 16; i++) row_max_line[i] <= row_max_line[i-1];
-      for (int i = 1; i < DEPTH; i++) begin
-        strict_line[i]    <= strict_line[i-1] & (i % 4 != 0 || above_ok[i/4]);
-        relaxed_line[i]   <= relaxed_line[i-1] & (i % 4 != 0 || above_ok[i/4]);
-        saturated_line[i] <= saturated_line[i-1];
-      end
     end
 
-  // The token is the cycle after the last position of a row, when seed row r-4 is complete
-  // at entries 16 to 19. After row 23 the rows 20 to 23 are complete at entries 0 to 15 and are
-  // taken one a cycle, without waiting for the gap rows of the schedule.
+  // the record of the row that is entering
+  always_ff @(posedge core_clock)
+    if (m4_valid && (m4_position == 2'd0 || entry_passes)) begin
+      forming_seed      <= m4_seed;
+      forming_position  <= m4_position;
+      forming_strict    <= entry_strict;
+      forming_relaxed   <= entry_relaxed;
+      forming_saturated <= m4_seed == 8'd255;
+    end
+
+  always_ff @(posedge core_clock) begin
+    if (row_end) begin
+      history_seed[1]      <= entry_passes ? m4_seed : forming_seed;
+      history_position[1]  <= entry_passes ? m4_position : forming_position;
+      history_strict[1]    <= entry_passes ? entry_strict : forming_strict;
+      history_relaxed[1]   <= entry_passes ? entry_relaxed : forming_relaxed;
+      history_saturated[1] <= entry_passes ? m4_seed == 8'd255 : forming_saturated;
+    end else begin
+      history_strict[1]  <= history_strict[1] & above_kept[1];
+      history_relaxed[1] <= history_relaxed[1] & above_kept[1];
+    end
+
+    if (history_shift) begin
+      for (int k = 2; k <= 5; k++) history_seed[k] <= history_seed[k-1];
+      for (int k = 2; k <= 5; k++) history_position[k] <= history_position[k-1];
+      for (int k = 2; k <= 5; k++) begin
+        history_strict[k]    <= history_strict[k-1] & above_kept[k-1];
+        history_relaxed[k]   <= history_relaxed[k-1] & above_kept[k-1];
+        history_saturated[k] <= history_saturated[k-1];
+      end
+    end else begin
+      for (int k = 2; k <= 4; k++) begin
+        history_strict[k]  <= history_strict[k] & above_kept[k];
+        history_relaxed[k] <= history_relaxed[k] & above_kept[k];
+      end
+    end
+  end
+
+  // The token is the cycle after the last position of a row, when the record of seed row r-4
+  // has left the fourth row. After row 23 the records of rows 20 to 23 move out one a cycle, so
+  // that the rows are decided without waiting for the gap rows of the schedule.
   logic       row_token, token_decides, token_parity;
   logic [4:0] token_eta;
   logic [3:0] drain_step;
@@ -169,27 +212,14 @@ module lane_seed #(
   end
 
   assign token_decides = row_token && token_eta >= 5'd4;
-
-  logic [3:0] strict_choice, relaxed_choice, saturated_choice;
-
-  always_comb
-    for (int c = 0; c < 4; c++) begin
-      strict_choice[c]    = token_decides & strict_line[19-c];
-      relaxed_choice[c]   = token_decides & relaxed_line[19-c];
-      saturated_choice[c] = saturated_line[19-c];
-      for (int j = 0; j < 4; j++)
-        if (drain_step[j]) begin
-          strict_choice[c]    = strict_line[15-4*j-c];
-          relaxed_choice[c]   = relaxed_line[15-4*j-c];
-          saturated_choice[c] = saturated_line[15-4*j-c];
-        end
-    end
+  assign history_shift = row_end || (row_token && token_eta == 5'd23) || drain_step[2:0] != 3'd0;
 
   // row being decided and, in the seam lane, its cyclic flags
   logic [4:0] decide_eta, next_eta;
-  logic       decide_parity, decide_drain;
-  logic [3:0] decide_ok, decide_saturated, row_cyclic;
-  logic [7:0] decide_seed [4];
+  logic       decide_parity, decide_drain, decide_ok, decide_saturated;
+  logic [1:0] decide_position;
+  logic [3:0] row_cyclic;
+  logic [7:0] decide_seed;
 
   assign next_eta = row_token ? token_eta - 5'd4 : decide_eta + 5'd1;
 
@@ -203,8 +233,11 @@ module lane_seed #(
   end
 
   always_ff @(posedge core_clock or posedge core_reset)
-    if (core_reset) decide_ok <= 4'd0;
-    else            decide_ok <= (row_cyclic & relaxed_choice) | (~row_cyclic & strict_choice);
+    if (core_reset)
+      decide_ok <= 1'b0;
+    else
+      decide_ok <= (token_decides || drain_step != 4'd0)
+                && (row_cyclic[history_position[5]] ? history_relaxed[5] : history_strict[5]);
 
   (* keep *) always_ff @(posedge core_clock) begin
     decide_drain <= drain_step != 4'd0;
@@ -213,23 +246,22 @@ module lane_seed #(
   end
 
   always_ff @(posedge core_clock) begin
-    decide_saturated <= saturated_choice;
-    for (int c = 0; c < 4; c++) decide_seed[c] <= seed_line[19-c];
+    decide_position  <= history_position[5];
+    decide_saturated <= history_saturated[5];
+    decide_seed      <= history_seed[5];
   end
 
-  logic [3:0] pass;
+  logic pass;
 
-  always_comb
-    for (int c = 0; c < 4; c++)
-      pass[c] = decide_ok[c] & (decide_drain || decide_seed[c] >= threshold);
+  assign pass = decide_ok & (decide_drain || decide_seed >= threshold);
 
-  logic       c_parity;
-  logic [3:0] c_pass, c_saturated;
+  logic       c_parity, c_saturated;
+  logic [3:0] c_pass;
   logic [4:0] c_eta;
 
   always_ff @(posedge core_clock or posedge core_reset)
     if (core_reset) c_pass <= 4'd0;
-    else            c_pass <= pass;
+    else            c_pass <= pass ? 4'b0001 << decide_position : 4'd0;
 
   (* keep *) always_ff @(posedge core_clock) begin
     c_eta    <= decide_eta;
@@ -253,7 +285,7 @@ module lane_seed #(
       seed_eta       <= c_eta;
       seed_parity    <= c_parity;
       seed_position  <= 2'd0;
-      seed_saturated <= (c_pass & c_saturated) != 4'd0;
+      seed_saturated <= c_pass != 4'd0 && c_saturated;
       for (int c = 3; c > 0; c--)
         if (c_pass[c]) seed_position <= 2'(c);
     end
