@@ -107,14 +107,16 @@ module lane_seed #(
     assign m4_ok_relaxed = 1'b0;
   end
 
-  // The positions leave the row stage one a cycle, so the same position of row r-k is 4k
-  // entries back in the row maxima. A seed is compared with the four rows below it when it
-  // enters. Only one position of a row can pass its own row test, because the four seeds lie in
-  // each other's window, so the history keeps one record per row: that seed (or none), its
-  // position and its test bits. Each record is compared with the four rows above it as their
-  // positions enter, and the records move down one row after the last position of a row.
-  logic [7:0] row_max_line [16];
-  logic [4:1] below_ok, above_ok, above_kept;
+  // The positions leave the row stage one a cycle, so the same position of row r-k was written
+  // 4k entries back. A seed is compared with the four rows below it when it enters, as two
+  // pairs: pair r is the larger row maximum of rows r and r-1 (row 0 alone), and the seed is
+  // compared with pairs r-1 and r-3. Only one position of a row can pass its own row test,
+  // because the four seeds lie in each other's window, so the history keeps one record per row:
+  // that seed (or none), its position and its test bits. Each record is compared with the four
+  // rows above it as their positions enter, and the records move down one row after the last
+  // position of a row.
+  logic [2:1] below_ok;
+  logic [4:1] above_ok, above_kept;
 
   logic [7:0] forming_seed;
   logic [1:0] forming_position;
@@ -123,9 +125,34 @@ module lane_seed #(
   logic [1:0] history_position [1:5];
   logic [5:1] history_strict, history_relaxed, history_saturated;
 
+  // Row maxima and pairs in LUT RAM, written at a rotating address once per entry. The read
+  // address runs one entry ahead, counted from the stage before, so that every read is
+  // registered and lands in the cycle of its entry.
+  logic [3:0] entry_next, entry_address;
+  logic [7:0] row_max_memory [16], pair_memory [16];
+  logic [7:0] row_max_below, pair, pair_below [1:2];
+
+  (* keep *) always_ff @(posedge core_clock or posedge core_reset)
+    if (core_reset) entry_next <= 4'd0;
+    else            entry_next <= entry_next + 4'(entry_valid);
+
+  (* keep *) always_ff @(posedge core_clock) entry_address <= entry_next;
+
+  assign pair = (m4_eta == 5'd0 || m4_row_max >= row_max_below) ? m4_row_max : row_max_below;
+
+  always_ff @(posedge core_clock) begin
+    if (m4_valid) begin
+      row_max_memory[entry_address] <= m4_row_max;
+      pair_memory[entry_address]    <= pair;
+    end
+    row_max_below <= row_max_memory[entry_next - 4'd4];
+    pair_below[1] <= pair_memory[entry_next - 4'd4];
+    pair_below[2] <= pair_memory[entry_next - 4'd12];
+  end
+
   // rows below row 0 belong to the event before
   always_comb begin
-    for (int k = 1; k <= 4; k++) below_ok[k] = m4_seed >= row_max_line[4*k-1] || m4_eta < 5'(k);
+    for (int k = 1; k <= 2; k++) below_ok[k] = m4_seed >= pair_below[k] || m4_eta < 5'(2*k-1);
     for (int k = 1; k <= 4; k++) above_ok[k] = history_seed[k] > m4_row_max;
     for (int k = 1; k <= 4; k++)
       above_kept[k] = !m4_valid || history_position[k] != m4_position || above_ok[k];
@@ -145,12 +172,6 @@ module lane_seed #(
   assign entry_relaxed = m4_ok_relaxed & (&below_ok) & entry_threshold_ok;
   assign entry_passes  = entry_strict | entry_relaxed;
   assign row_end       = m4_valid && m4_position == 2'd3;
-
-  always_ff @(posedge core_clock)
-    if (m4_valid) begin
-      row_max_line[0] <= m4_row_max;
-      for (int i = 1; i < 16; i++) row_max_line[i] <= row_max_line[i-1];
-    end
 
   // the record of the row that is entering
   always_ff @(posedge core_clock)
