@@ -230,7 +230,7 @@ module lane_jet #(
   );
 
   // The borrow of one subtraction floors the energy at zero. The window sum comes straight
-  // from its register, which the next jet loads no earlier than x+10.
+  // from its register, which the next jet rewrites at the end of x+10 at the earliest.
   // verilator lint_off UNUSEDSIGNAL
   logic [16:0] energy_difference;
   // verilator lint_on UNUSEDSIGNAL
@@ -250,9 +250,9 @@ module lane_jet #(
     m3_energy <= energy_product[26:8];
   end
 
-  // Context of the jet in flight. The takes of a lane are at least seven cycles apart (rows
-  // 16 and 21), so the take registers still hold the jet at x+7, when its scale is read, and a
-  // second copy taken then holds it to the calibration read at x+10 and the candidate at x+13.
+  // Context of the jet in flight. The takes of a lane are at least seven cycles apart (seed
+  // rows 16 and 21), so the take registers still hold the jet at x+7, when its scale is read,
+  // and a copy taken then holds it to the calibration read at x+10 and the candidate at x+13.
   logic [4:0] late_eta;
   logic       late_parity, late_saturated;
   logic [1:0] late_position;

@@ -4,7 +4,10 @@ module lane_seed #(
   input  logic        core_clock,
   input  logic        core_reset,
 
+  // verilator lint_off UNUSEDSIGNAL
+  // only the seam lane uses the window position
   input  logic [1:0]  window_position,
+  // verilator lint_on UNUSEDSIGNAL
   input  logic [71:0] window_towers,
 
   // the same position three cycles later, as it leaves the third max stage
