@@ -83,11 +83,12 @@ Density and flip-flop groups
 
 nextpnr-ecp5 places a flip-flop only in a tile whose other flip-flops share its clock and its
 set/reset net, and in a slice whose other flip-flop shares its clock enable. The lane regions were
-sized for the lanes' LUTs, while a lane holds about 1,680 flip-flops against 1,260 logic sites, so
-with the whole design in the netlist the static placer ends its global placement with 20 to 27 %
-flip-flop overlap in the lane regions, against 4 % without regions, and neither placer finishes
-the strict legalisation (runs/placement_legalise). The lane regions must therefore be sized for
-flip-flops as well before the whole design can use this floorplan.
+sized for the lanes' LUTs. While a lane held about 1,680 flip-flops against 1,260 logic sites, the
+static placer ended its global placement with the whole design with 20 to 27 % flip-flop overlap
+in the lane regions, against 4 % without regions, and neither placer finished the strict
+legalisation (runs/placement_legalise). Since 0257a39 a lane holds about 1,100 flip-flops against
+1,320 logic sites in the whole-design synthesis (runs/lane_flipflops), so the lanes are bound by
+their LUTs again. The whole design has not been placed with these lanes.
 
 Placement picture
 -----------------

@@ -175,6 +175,9 @@ These registers are the same in every lane, and without it synthesis merges them
 shares the decodes of ``row_eta``, so that one lane drives the others across the die. The
 neighbouring lanes' common columns are landed once in each lane for the same reason.
 
+The scale and calibration of a row are written into the lane's settings RAM (see Row buffer) in
+the landing cycle, because the bus holds them only up to the cycle in which the lanes take the row.
+
 Each lane is reset by its own copy of the core reset, which the core assembly asserts with
 ``core_reset`` and releases two edges after it.
 
@@ -188,26 +191,45 @@ comparisons with the four towers to the left (greater or equal) and to the right
 also forms the right-hand comparison in which the towers that wrapped to φ = 0 to 3 are greater or
 equal.
 
-The positions leave the row stage one a cycle and enter a history that shifts once per position,
-so the same position of row r−k is 4k entries back. The history holds the seed value and row
-maximum of each entry and three bits: the local-maximum test so far (two in lane 15, strict and
-relaxed) and whether the seed is 255. When a position of row r enters, its seed is compared with the
-row maxima of rows r−1 to r−4 at the same position (greater or equal), and the seeds of rows r−1 to
-r−4 are compared with its row maximum (strict). Each result is ANDed into the test bit of its
-entry, so a seed has seen every row of its window once row r+4, or row 23, has entered. Rows below
-row 0 belong to the event before and are skipped by their row number.
+The positions leave the row stage one a cycle. Each position that enters writes two LUT RAMs of
+16 × 8 bits at an address that advances with every entry, so the same position of row r−k is 4k
+entries back. One holds the row maximum, the other the pair maximum of rows r and r−1 at that
+position (row 0 alone). The seed of an entering position is compared with the pairs of rows r−1
+and r−3 (greater or equal), which cover rows r−1 to r−4. Rows below row 0 belong to the event
+before, so the pair of row r−1 is not compared in row 0 and that of row r−3 not in rows 0 to 2.
+The read address runs one entry ahead of the write address, so every read is registered and is at
+hand in the cycle of its entry.
 
-One cycle after the last position of row r (the token), seed row r−4 is complete at entries 16 to
-19. Its test bits, seeds and saturation bits are registered, and in the next cycle each seed is
-compared with the threshold. After row 23 seed rows 20 to 23 are complete at entries 0 to 15, and
-they are taken one a cycle from there (the drain) instead of waiting for the gap rows of the
-schedule. The drain has no seed values at hand, so their threshold comparison is made when they enter the
-history (k = 116 to 131) and ANDed into the test bit. A seed passes only if it is at least 1, so a
-row of zeros never decides anything. The threshold is used from k = 57 (seed row 0) to k = 133
-(seed row 19).
+Only one position of a row can pass its own row test, because the four seeds lie in each other's
+window. In lane 15 a seed that passes the strict test also passes the relaxed one. The history
+therefore keeps one record per row, for the row that is entering and the five rows before it:
 
-Lane 15 keeps the cyclic flags of the last eight rows and picks the relaxed test bit for a seed
-whose row is cyclic at its value.
+============== ==== ==========================================================================
+Field          Bits Meaning
+============== ==== ==========================================================================
+seed           8    seed of the position that passed its entry tests, otherwise of position 0
+position       2    its position
+test           1    local-maximum test so far (two bits in lane 15, strict and relaxed)
+saturated      1    the seed is 255
+============== ==== ==========================================================================
+
+The record of the entering row is formed from its row test, the comparisons with the rows below
+and, for rows 20 to 23, the threshold. When a position of row r enters, the record of each of rows
+r−1 to r−4 whose position it is compares its seed with the row maximum (strict), and a failed
+comparison clears its test bits. After the last position of a row the records move down by one
+row, so a seed has seen every row of its window once row r+4, or row 23, has entered.
+
+One cycle after the last position of row r (the token), the record of seed row r−4 is in the fifth
+row. Its test bit, position and saturation are registered with its seed, and in the next cycle the
+seed is compared with the threshold. After row 23 the records move down once a cycle, and seed
+rows 20 to 23 are taken from the fifth row one a cycle (the drain) instead of waiting for the gap
+rows of the schedule. The drain has no seed values at hand, so their threshold comparison is made
+when they enter the history (k = 116 to 131) and ANDed into the test bit. A seed passes only if it
+is at least 1, so a row of zeros never decides anything. The threshold is used from k = 57 (seed
+row 0) to k = 133 (seed row 19).
+
+Lane 15 keeps the cyclic flags of the last eight rows and picks the relaxed test bit of a record
+whose row is cyclic at its seed's value.
 
 Row buffer
 ~~~~~~~~~~
@@ -217,8 +239,10 @@ For each row and position the lane forms h (the nine towers φ−4 to φ+4), p (
 prefix sums are kept modulo 2\ :sup:`15` for h and 2\ :sup:`13` for p and m, the widths of the
 largest window (20,655) and strip (6,885), so every sum over consecutive rows is the difference of
 two prefix sums. Rows outside the event are handled by clamping the row to 23 and reading zero below
-row 0. The register that feeds the prefix adders is cleared by its synchronous reset in the cycle
-before row 0 arrives, so the sums of an event start from zero without a mask.
+row 0. The sums of a position return to the adders four cycles later, for the same position of the
+next row, through a 4 × 41 LUT RAM that is written in every cycle at a rotating slot and read two
+slots back into a register. That register is cleared by its synchronous reset in the cycle before
+row 0 arrives, so the sums of an event start from zero without a mask.
 
 Two memories of 256 words hold the prefix sums at address {event parity, η, position}, one as
 {h, p} and the other as {h, m}, 28 bits each. The event parity keeps the last rows of an event apart
@@ -273,6 +297,14 @@ is the total less the dropped strip. One MULT18X18D forms
 from fabric registers into its own input registers, and its product goes into a fabric register,
 so no cycle holds both routes to the DSP row and the 3 ns of the array. The window is saturated exactly when the seed is 255, because a window tower of 255 needs a
 seed of at least 255.
+
+The jet stage relies on the takes of a lane being at least seven cycles apart, which the schedule
+below gives (seed rows 16 and 21 are the closest pair). A jet's values therefore stay in the
+register that first holds them. The window sum is used from its read register at x+10, and the
+take registers give the row and parity of the scale read at x+7. A copy of them taken at x+7 gives
+the calibration read at x+10 and the η, φ and saturation of the candidate at x+13. The pileup field
+is held from x+10 to the candidate. A take less than seven cycles after the one before would
+overwrite these registers before the earlier jet is done.
 
 ========== ====================================================================
 Cycle      Step
@@ -333,17 +365,23 @@ mix.
 Resources
 ---------
 
-Figures from ``make ooc-lane`` on the tree of 7da5ca6: Yosys 0.69 ``synth_ecp5 -nowidelut``,
-nextpnr-ecp5 0.11.1 out of context at 160 MHz on the LFE5U-85F, speed 8, four seeds each. LUT4s
-are counted by nextpnr before packing (logic, carry and RAM LUTs), TRELLIS_COMB after packing.
+Figures from ``make ooc-lane``: Yosys 0.69 ``synth_ecp5 -nowidelut``, nextpnr-ecp5 0.11.1 out of
+context at 160 MHz on the LFE5U-85F, speed 8, four seeds each, on the tree of 0257a39 for the lanes
+and of 7da5ca6 for the event image. LUT4s are counted by nextpnr before packing (logic, carry and
+RAM LUTs), TRELLIS_COMB after packing. A lane holds 29 TRELLIS_DPR16X4: 12 for the settings, 6 for
+the row maxima and pairs and 11 for the prefix sums. Lane 15 has one more for the cyclic flags.
 
 ================= ======= ============ ===== ===== ========== ====================
 Design            LUT4    TRELLIS_COMB FF    EBR   MULT18X18D Achieved fmax (MHz)
 ================= ======= ============ ===== ===== ========== ====================
-jet lane 15       1,223   1,447        1,912 4     2          178.3 to 182.9
-jet lane 5        1,112   1,320        1,873 4     2          170.3 to 180.5
+jet lane 15       1,285   1,493        1,298 4     2          164.4 to 174.6
+jet lane 5        1,200   1,392        1,273 4     2          172.3 to 183.4
 event image       1,955   1,985        3,109 0     0          245.5 to 261.3
 ================= ======= ============ ===== ===== ========== ====================
+
+The limiting paths of the lanes are the block RAM output into its read register, the pending-row
+test into the read enable of the row memories and, in lane 15, the cyclic flag of the row being
+decided, read from its LUT RAM and chosen by the position of the record.
 
 Verification
 ------------
