@@ -393,8 +393,8 @@ of the check, where a flip-flop, a LUT RAM and a block RAM each count as one cel
 From                  Registers                                         Why it is safe
 ====================  ================================================  ==========================================================
 core_reset            core.image.*, core.lanes[*].jet_lane.*,           The event image and the jet lanes load these registers and
-                      event_image.sv, jet_lane.sv, lane_jet.sv,         row memories from the rows of every event before that
-                      lane_seed.sv, row_memory.sv                       event reads them. An event in progress at a core reset, or
+                      event_image.sv, lane_jet.sv, lane_seed.sv,        row memories from the rows of every event before that
+                      row_memory.sv                                     event reads them. An event in progress at a core reset, or
                                                                         begun before the first BCR after it, gives an error frame
                                                                         with a zero payload and has no valid crossing, so a value
                                                                         torn by the reset is never sent.
