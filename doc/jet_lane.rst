@@ -406,8 +406,10 @@ against k = 26 + 4η and k = 122, the row bus and the cyclic flags against their
 expected rows, the status outputs at k = 127, and that each candidate is a model jet of its event
 with equal ET, pileup and saturation, arrives by k = 156 and is never repeated, and that every model
 jet arrives.
-It also checks that no two seeds of a lane pass in one row, that no row arrives during the drain
-and that no local maximum arrives while another waits. Four corrupted vector sets, a deadline of
+It also checks that no two seeds of a lane pass in one row, that no two positions of a row pass
+their entry tests into the seed history, that no row arrives during the drain, that no local
+maximum arrives while another waits and that the takes of a lane are at least seven cycles apart.
+Four corrupted vector sets, a deadline of
 k = 154, and a model that takes the second set one event late must each make the testbench fail.
 A short run in Icarus, with unknown values
 on the read ports outside a read, must pass. One run starts the block RAM models with random

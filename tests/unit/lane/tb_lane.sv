@@ -301,8 +301,25 @@ module tb_lane #(
     );
 
     // internal rules the lane relies on
+    bit row_passed;
+    int last_take = -1000;
+
     always @(posedge core_clock)
       if (!core_reset) begin
+        if (lane.seed.m4_valid && lane.seed.entry_passes) begin
+          if (lane.seed.m4_position != 2'd0 && row_passed) begin
+            $display("ERROR lane %0d: two positions of one row passed their entry tests", k);
+            errors++;
+          end
+        end
+        if (lane.seed.m4_valid) row_passed = lane.seed.entry_passes || (lane.seed.m4_position != 2'd0 && row_passed);
+        if (lane.jet.pending_take) begin
+          if (cycle - last_take < 7) begin
+            $display("ERROR lane %0d: jets taken %0d cycles apart", k, cycle - last_take);
+            errors++;
+          end
+          last_take = cycle;
+        end
         if ((lane.seed.c_pass & (lane.seed.c_pass - 4'd1)) != 4'd0) begin
           $display("ERROR lane %0d: two seeds of one row passed (%b)", k, lane.seed.c_pass);
           errors++;
