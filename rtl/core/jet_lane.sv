@@ -192,29 +192,23 @@ module jet_lane #(
   end
 
   // prefix sums over the rows of the event, modulo the widths of their differences
-  logic [40:0] prefix, previous_prefix;
-  logic [40:0] prefix_memory [4];
-  logic [1:0]  prefix_slot;
+  logic [40:0] prefix, prefix_delay [3];
 
-  // The sums of the same position in the row before were written three cycles earlier into a
-  // LUT RAM that is written every cycle. The register behind its read is cleared in the cycle
-  // before row 0 reaches the adders, so that the sums of an event start from zero without a mask
-  // in front of the adders. Between rows the sums are cleared as well, for the zero row below.
-  always_ff @(posedge core_clock or posedge core_reset)
-    if (core_reset) prefix_slot <= 2'd0;
-    else            prefix_slot <= prefix_slot + 2'd1;
-
+  // The last delay register is cleared in the cycle before row 0 reaches the adders, so that
+  // the sums of an event start from zero without a mask in front of the adders. Between rows
+  // the sums are cleared as well, for the zero row below.
   always_ff @(posedge core_clock) begin
     if (s2_valid) begin
-      prefix[40:26] <= previous_prefix[40:26] + 15'(s2_row);
-      prefix[25:13] <= previous_prefix[25:13] + 13'(s2_plus);
-      prefix[12:0]  <= previous_prefix[12:0] + 13'(s2_minus);
+      prefix[40:26] <= prefix_delay[2][40:26] + 15'(s2_row);
+      prefix[25:13] <= prefix_delay[2][25:13] + 13'(s2_plus);
+      prefix[12:0]  <= prefix_delay[2][12:0] + 13'(s2_minus);
     end else begin
       prefix <= 41'd0;
     end
-    prefix_memory[prefix_slot] <= prefix;
-    if (s1_eta == 5'd0) previous_prefix <= 41'd0;
-    else                previous_prefix <= prefix_memory[prefix_slot ^ 2'b10];
+    prefix_delay[0] <= prefix;
+    prefix_delay[1] <= prefix_delay[0];
+    if (s1_eta == 5'd0) prefix_delay[2] <= 41'd0;
+    else                prefix_delay[2] <= prefix_delay[1];
   end
 
   // Row buffer: two memories so that a jet reads two rows a cycle. Rows before row 0 are read
