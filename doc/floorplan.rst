@@ -86,8 +86,8 @@ set/reset net, and in a slice whose other flip-flop shares its clock enable. The
 sized for the lanes' LUTs. While a lane held about 1,680 flip-flops against 1,260 logic sites, the
 static placer ended its global placement with the whole design with 20 to 27 % flip-flop overlap
 in the lane regions, against 4 % without regions, and neither placer finished the strict
-legalisation (runs/placement_legalise). Since 0257a39 a lane holds about 1,100 flip-flops against
-1,320 logic sites in the whole-design synthesis (runs/lane_flipflops), so the lanes are bound by
+legalisation (runs/placement_legalise). Since a0ebd54 a lane holds about 1,180 flip-flops against
+1,260 logic sites in the whole-design synthesis (runs/lane_flipflops), so the lanes are bound by
 their LUTs again. The whole design has not been placed with these lanes.
 
 Placement picture

@@ -240,9 +240,8 @@ prefix sums are kept modulo 2\ :sup:`15` for h and 2\ :sup:`13` for p and m, the
 largest window (20,655) and strip (6,885), so every sum over consecutive rows is the difference of
 two prefix sums. Rows outside the event are handled by clamping the row to 23 and reading zero below
 row 0. The sums of a position return to the adders four cycles later, for the same position of the
-next row, through a 4 × 41 LUT RAM that is written in every cycle at a rotating slot and read two
-slots back into a register. That register is cleared by its synchronous reset in the cycle before
-row 0 arrives, so the sums of an event start from zero without a mask.
+next row, through three delay registers. The last of them is cleared by its synchronous reset in the
+cycle before row 0 arrives, so the sums of an event start from zero without a mask.
 
 Two memories of 256 words hold the prefix sums at address {event parity, η, position}, one as
 {h, p} and the other as {h, m}, 28 bits each. The event parity keeps the last rows of an event apart
@@ -366,16 +365,16 @@ Resources
 ---------
 
 Figures from ``make ooc-lane``: Yosys 0.69 ``synth_ecp5 -nowidelut``, nextpnr-ecp5 0.11.1 out of
-context at 160 MHz on the LFE5U-85F, speed 8, four seeds each, on the tree of 0257a39 for the lanes
+context at 160 MHz on the LFE5U-85F, speed 8, four seeds each, on the tree of a0ebd54 for the lanes
 and of 7da5ca6 for the event image. LUT4s are counted by nextpnr before packing (logic, carry and
-RAM LUTs), TRELLIS_COMB after packing. A lane holds 29 TRELLIS_DPR16X4: 12 for the settings, 6 for
-the row maxima and pairs and 11 for the prefix sums. Lane 15 has one more for the cyclic flags.
+RAM LUTs), TRELLIS_COMB after packing. A lane holds 18 TRELLIS_DPR16X4: 12 for the settings and 6
+for the row maxima and pairs. Lane 15 has one more for the cyclic flags.
 
 ================= ======= ============ ===== ===== ========== ====================
 Design            LUT4    TRELLIS_COMB FF    EBR   MULT18X18D Achieved fmax (MHz)
 ================= ======= ============ ===== ===== ========== ====================
-jet lane 15       1,285   1,493        1,298 4     2          164.4 to 174.6
-jet lane 5        1,200   1,392        1,273 4     2          172.3 to 183.4
+jet lane 15       1,215   1,423        1,378 4     2          165.5 to 174.3
+jet lane 5        1,130   1,322        1,353 4     2          161.3 to 175.3
 event image       1,955   1,985        3,109 0     0          245.5 to 261.3
 ================= ======= ============ ===== ===== ========== ====================
 
