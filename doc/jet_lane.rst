@@ -174,8 +174,10 @@ Every lane registers its part of the row bus before any logic: its 18 columns, `
 the bus, and every route from the event image ends in a flip-flop beside the lane. The landing
 registers and the registers that follow the row position, η and parity carry a ``keep`` attribute.
 These registers are the same in every lane, and without it synthesis merges them into one set, and
-shares the decodes of ``row_eta``, so that one lane drives the others across the die. The
-neighbouring lanes' common columns are landed once in each lane for the same reason.
+shares the decodes of ``row_eta``, so that one lane drives the others across the die. The column
+registers have no such attribute, and synthesis merges most of those of the columns that
+neighbouring lanes share (92 of the 288 landed columns remain), so one register can feed the
+windows of two lanes.
 
 The scale and calibration of a row are written into the lane's settings RAM (see Row buffer) in
 the landing cycle, because the bus holds them only up to the cycle in which the lanes take the row.
