@@ -146,6 +146,7 @@ sim-netlist-fault: the planted fault was caught
 
 | Run | Export | Synthesis | Verilator build | Simulation | Result |
 |---|---|---|---|---|---|
+| `sim-netlist` | 0cca5c4 (slot 5, lanes, sums and Ethernet reset reworked) | 381 s | 1,380 s | 62 s | 32 passed, 0 failed, Ethernet checks 9 of 9 |
 | `sim-netlist` | 5fd0e9a (slot 5) | 374 s | 1,742 s | 57.6 s | 32 passed, 0 failed, Ethernet checks 9 of 9 |
 | `sim-netlist-fault` | 9708e33 | | 1,498 s | 55.9 s | 17 passed, 11 failed, fault caught |
 | `sim-netlist` | 9708e33 | 847 s | 1,392 s | 79.2 s | 32 passed, 0 failed, Ethernet checks 9 of 9 |
@@ -165,6 +166,8 @@ lies 5 crossings after the crossing reset instead of 36. The run of 5fd0e9a is a
 after the output path was mended to complete the frame in progress at a crossing reset that moves
 the schedule (runs of 9708e33 and before were at slot 0), and with the 36-bit reads of the event
 ring moved whole into the block RAM output registers (both REGMODE settings at OUTREG).
+The run of 0cca5c4 repeats it on the netlist with the jet lanes' new histories, the smaller energy
+sums and the synchronous Ethernet reset.
 
 ## Not covered
 
