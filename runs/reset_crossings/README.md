@@ -70,8 +70,9 @@ On c012d54 the committed seed 3 of `ethernet_top` misses by 0.07 ns on the filte
 `protocol` through `at_end` into the data checksum adder (163.88 MHz), so `make ooc-eth` fails its
 committed-seed rule. Over eight seeds the mean is 169.7 MHz against 168.6 MHz on the parent, which
 misses on seeds 6 and 7, so the change moves the spread and not the level. The readout runs used
-`--expect 640` for the RAM output registers, because both commits give 640 movable flip-flops
-against the 352 that `make ooc-readout` expects, and that target fails before placement on both.
+`--expect 640` for the RAM output registers, because both commits give 640 movable flip-flops.
+`make ooc-readout` still expected 352, the count before the 36-bit reads were moved whole, and
+now expects 640.
 
 ## Not checked
 
