@@ -395,10 +395,8 @@ def check_config(device, ports, lpf, config, findings):
         attributes = lpf["iobuf"].get(port, {})
         pio = pad_settings(ball, "PIO")
         direction = ports.get(port)
-        if direction == "inout":
-            direction = "input"
         base = pio.get("BASE_TYPE", "")
-        wanted = f"{direction.upper()}_{attributes.get('IO_TYPE')}"
+        wanted = f"{'BIDIR' if direction == 'inout' else direction.upper()}_{attributes.get('IO_TYPE')}"
         if base != wanted and not (direction == "output" and base == f"BIDIR_{attributes.get('IO_TYPE')}"):
             findings.add(f"{port}: configuration has BASE_TYPE {base or 'none'}, wanted {wanted}")
         if attributes.get("DIFFRESISTOR") and pio.get("DIFFRESISTOR") != attributes["DIFFRESISTOR"]:
