@@ -417,7 +417,7 @@ Coverage
 
 ``make sim-coverage`` builds the testbench with Verilator line coverage and makes every board run
 that CI makes: the 14 cases, 8 scenarios and 7 schedule moves of ``sim-ci``, the 17 cases of
-``sim-eth``, the 8 of ``sim-board`` and the 4 seeds of ``sim-random-start``. They run four at a
+``sim-eth``, the 9 of ``sim-board`` and the 4 seeds of ``sim-random-start``. They run four at a
 time (``SIM_COVERAGE_JOBS``) with a time-out of 1,800 s each, and every run writes its own coverage
 file. ``sim/tb/coverage_report.py`` merges the files with ``verilator_coverage`` and reports the
 share of lines covered in ``rtl/`` by file and by folder. Lines in ``sim/`` are excluded, and the
@@ -427,52 +427,54 @@ it crashed or timed out, when the merge fails, or when the figure is below 90 %.
 seen to fail on a copy of the run folders with one coverage file removed, one verdict changed to a
 failure, one run missing, a coverage file replaced by text, and a minimum of 99 %.
 
-================== ===================== ===================== =====================
-Folder             sim-ci runs only,     all board runs,       all board runs,
-                   1283254               0e74ba1               ab6d11f
-================== ===================== ===================== =====================
-``rtl/bus``        54.5 % (200 of 367)   98.6 % (362 of 367)   98.7 % (394 of 399)
-``rtl/clock``      92.0 % (231 of 251)   96.4 % (242 of 251)   98.0 % (247 of 252)
-``rtl/core``       93.0 % (1312 of 1411) 94.7 % (1336 of 1411) 95.0 % (1388 of 1461)
-``rtl/eth``        47.1 % (396 of 841)   99.2 % (834 of 841)   99.4 % (844 of 849)
-``rtl/link``       98.7 % (370 of 375)   99.7 % (374 of 375)   99.7 % (333 of 334)
-``rtl/output``     94.8 % (218 of 230)   94.8 % (218 of 230)   96.2 % (225 of 234)
-``rtl/playback``   73.6 % (206 of 280)   98.6 % (276 of 280)   98.6 % (276 of 280)
-``rtl/readout``    73.6 % (279 of 379)   96.6 % (366 of 379)   99.0 % (397 of 401)
-``rtl/top``        98.0 % (49 of 50)     100 % (50 of 50)      100 % (46 of 46)
-total              77.9 % (3261 of 4184) 97.0 % (4058 of 4184) 97.5 % (4150 of 4256)
-================== ===================== ===================== =====================
+================== ===================== ===================== ===================== =====================
+Folder             sim-ci runs only,     all board runs,       all board runs,       all board runs,
+                   1283254               0e74ba1               ab6d11f               0cca5c4
+================== ===================== ===================== ===================== =====================
+``rtl/bus``        54.5 % (200 of 367)   98.6 % (362 of 367)   98.7 % (394 of 399)   98.7 % (394 of 399)
+``rtl/clock``      92.0 % (231 of 251)   96.4 % (242 of 251)   98.0 % (247 of 252)   98.0 % (250 of 255)
+``rtl/core``       93.0 % (1312 of 1411) 94.7 % (1336 of 1411) 95.0 % (1388 of 1461) 94.9 % (1370 of 1443)
+``rtl/eth``        47.1 % (396 of 841)   99.2 % (834 of 841)   99.4 % (844 of 849)   99.2 % (842 of 849)
+``rtl/link``       98.7 % (370 of 375)   99.7 % (374 of 375)   99.7 % (333 of 334)   99.7 % (333 of 334)
+``rtl/output``     94.8 % (218 of 230)   94.8 % (218 of 230)   96.2 % (225 of 234)   96.5 % (251 of 260)
+``rtl/playback``   73.6 % (206 of 280)   98.6 % (276 of 280)   98.6 % (276 of 280)   98.6 % (281 of 285)
+``rtl/readout``    73.6 % (279 of 379)   96.6 % (366 of 379)   99.0 % (397 of 401)   97.6 % (399 of 409)
+``rtl/top``        98.0 % (49 of 50)     100 % (50 of 50)      100 % (46 of 46)      100 % (46 of 46)
+total              77.9 % (3261 of 4184) 97.0 % (4058 of 4184) 97.5 % (4150 of 4256) 97.3 % (4166 of 4280)
+================== ===================== ===================== ===================== =====================
 
 The first column counts the 22 runs of ``sim-ci`` alone, as the target did at first, the second
-the 43 board runs of 0e74ba1, and the third the 58 runs of ab6d11f, which took 441 s of wall time
-eight at a time.
+the 43 board runs of 0e74ba1, the third the 58 runs of ab6d11f, which took 441 s of wall time
+eight at a time, and the fourth the 59 runs of 0cca5c4, which took 14 min four at a time on a
+shared machine.
 
-The 106 lines not covered at ab6d11f fall into the groups below. No line is excluded from the count.
+The 114 lines not covered at 0cca5c4 fall into the groups below. No line is excluded from the count.
 
 ============================================ ========================================================
 Lines                                        Reason
 ============================================ ========================================================
 ``output_framer.sv`` 217–269,                functions that build constant tables, evaluated when the
-``magnitude.sv`` 181–188, ``output_lane.sv`` design is elaborated and never at run time
-38–39 and 153–158, ``event_image.sv``
+``magnitude.sv`` 182–189, ``output_lane.sv`` design is elaborated and never at run time
+38–39 and 173–178, ``event_image.sv``
 305–310, ``settings.sv`` 63–65,
-``energy_sums.sv`` 77–80
-``magnitude.sv`` 63–67, ``energy_sums.sv``   return statements of functions that run in every event
+``energy_sums.sv`` 76–79
+``magnitude.sv`` 64–68, ``energy_sums.sv``   return statements of functions that run in every event
 61                                           (``high_square``, ``saturated``) and whose results every
                                              case compares with the model, which Verilator does not
                                              mark hit
 ``output_framer.sv`` 88–89                   pileup field of the sixteen-jet release (``PILEUP`` is
                                              0)
-``energy_sums.sv`` 315, ``sorter.sv`` 60,    branch of a test on parameters that is constant in this
-``event_image.sv`` 281–282                   build
+``energy_sums.sv`` 320, ``sorter.sv`` 60,    branch of a test on parameters that is constant in this
+``event_image.sv`` 277–278                   build
 ``core_registers.sv`` 271–274                read of the core's own accept counters, shadowed by the
                                              readout decode of 0x0126 to 0x0129
 ``register_bus.sv`` 367,                     ``default`` arms of state machines whose every state is
-``register_protocol.sv`` 460,                named, which a board cannot reach
+``register_protocol.sv`` 458,                named, which a board cannot reach
 ``rgmii_receive.sv`` 185,
 ``rgmii_transmit.sv`` 119,
 ``transmit_arbiter.sv`` 277,
-``link_receiver.sv`` 511
+``link_receiver.sv`` 511,
+``record_sender.sv`` 182–183
 ``rgmii_receive.sv`` 164                     not driven: a byte other than the preamble or the SFD
                                              before the SFD
 ``timing_receiver.sv`` 73                    not driven: a reference phase error
@@ -483,9 +485,11 @@ Lines                                        Reason
 ``spy_capture.sv`` 128                       not driven: a row missing at its read
 ``playback_source.sv`` 54–55,                not driven: timing lost during playback, and the spy
 ``spy_capture.sv`` 48                        armed by an own accept (``SPY_CONTROL`` bit 2)
-``record_sender.sv`` 150–153                 not driven on the board: records flushed by an Ethernet
+``record_sender.sv`` 145–148 and 150–153     not driven on the board: records flushed by an Ethernet
                                              reset, which the readout unit test drives
-``output_lane.sv`` 106                       not driven: an output phase error
+``output_lane.sv`` 121                       not driven: an output phase error
+``rgmii_transmit.sv`` 89–90                  not driven: a transmit underrun, which the arbiter's
+                                             buffer prevents
 ============================================ ========================================================
 
 Running

@@ -93,21 +93,21 @@ CI run named in the last row.
 | Clocks, output path, holdover (six scenarios, 23 planted faults), seven clock tree delays | pass; loss to first error frame 2.30 µs (bound 4.19), switch back 2.11 µs (bound 3.20) | `make clocking-test` |
 | Board testbench: vector cases, reset of each domain alone, relock at each of four output phases, slot 17, seven schedule moves (first BCR, orbit error, `INPUT_DELAY`) with the frame in progress completed and no frame lost | pass, 29 runs, every event exactly 96 crossings | `make sim-ci` |
 | Board Ethernet cases: ARP, ICMP, ignored frames, registers, retained tables with a commit, replay, ±100 ppm, DR-8 access around each domain reset, retained write cut by a core reset, every register of the map with an MDIO write and read, `INPUT_ERROR_EVENTS` through a reset of both lane domains, a core reset requested over Ethernet at slot 5 | pass, 17 of 17 | `make sim-eth` |
-| Board cases: records, DR-3, DR-12 burst, spy, playback (32 events loaded over Ethernet), DR-7 and DR-11 holdover, accepts through a core reset, `SLOT_OVERRIDE` written in mid-orbit | pass, 8 of 8; DR-12 sustains 68.38 kHz (known issue 9) | `make sim-board` |
+| Board cases: records, DR-3, DR-12 burst, spy, playback (32 events loaded over Ethernet), DR-7 and DR-11 holdover, accepts through a core reset, `SLOT_OVERRIDE` written in mid-orbit, an Ethernet reset written to `RESET_CONTROL` between records | pass, 9 of 9; DR-12 sustains 68.38 kHz (known issue 9) | `make sim-board` |
 | No unknown control output after reset (Icarus) | pass | `make sim-icarus` |
 | Power-on from random flip-flop start values: the first query and frames after the power-on reset, `RX_DROPPED`, jets in every η row | pass, 4 seeds | `make sim-random-start` |
-| Reset-domain crossings of the synthesized design against the clock and reset plan | pass, 157 crossings, every one listed with its reason except 22 open ones of 462 cells, all from the Ethernet reset (known issue 22); dropping a listed row fails | `make reset-crossing-check` |
+| Reset-domain crossings of the synthesized design against the clock and reset plan | pass, 125 crossings, every one listed with its reason, none open (the Ethernet reset is synchronous); dropping a listed row fails | `make reset-crossing-check` on 0cca5c4 |
 | Documents parse without a docutils warning | pass, 15 documents | `make doc-check` |
-| Line coverage of the RTL over every board run of CI (58 runs) | 97.5 % (4,150 of 4,256 lines) against 90 % required | `make sim-coverage` on 712e426 |
-| Netlist smoke test: the board testbench on the whole design's netlist | pass, 32 frames bit-exact at 96 crossings at slot 5 with a core reset requested over Ethernet (5fd0e9a); a planted LUT fault fails 11 frames (9708e33) | `make sim-netlist` (runs/netlist_smoke) |
+| Line coverage of the RTL over every board run of CI (59 runs) | 97.3 % (4,166 of 4,280 lines) against 90 % required | `make sim-coverage` on 0cca5c4 |
+| Netlist smoke test: the board testbench on the whole design's netlist | pass, 32 frames bit-exact at 96 crossings at slot 5 with a core reset requested over Ethernet, Ethernet checks 9 of 9 (0cca5c4); a planted LUT fault fails 11 frames (9708e33) | `make sim-netlist` (runs/netlist_smoke) |
 | Register handshake and replay rule model checks | pass, 171,856 and 428,982 states, 11 and 8 planted faults caught | `make model` (runs/model_check, runs/model_replay) |
 | Planted faults (tests/mutations.tsv) | 11 active rows, all caught (row 14, the zero-row rewrite of the lanes, caught with random block RAM contents); row 8 equivalent, rows 1 and 6 retired | `make mutation-check` |
 | Pins: every port has its ball and I/O standard, checked against the Trellis database | pass | `make pinplan-check` |
-| Whole design synthesizes | pass, 46,779 LUT4, 4,727 CCU2C, 633 TRELLIS_DPR16X4, 59,000 flip-flops (2,624 more moved into block RAM output registers), 162 DP16KD, 76 MULT18X18D; 62,387 logic sites after packing (74.6 %) | `make synth` on a517b94 (`build/synth/units.txt` by unit) |
+| Whole design synthesizes | pass, 44,555 LUT4, 4,872 CCU2C, 729 TRELLIS_DPR16X4, 49,093 flip-flops (58.7 %, and 2,624 more moved into block RAM output registers), 162 DP16KD, 74 MULT18X18D; 61,077 logic sites after packing (73.0 %) | `make synth` on 0cca5c4 (`build/synth/units.txt` by unit; runs/lane_flipflops, runs/sums_flip_flops) |
 | Whole design places, routes and packs | **no**: neither placer legalizes it at 74.3 % of the logic sites and 70.6 % of the flip-flops; without playback, spy and readout (67.3 %) it places, and router2 had not converged after 109 iterations | runs/placement_legalise (c7dfd80) |
 | Whole design, every clock met | **not met**, no whole-design timing figure (nothing routes) | known issue 1 |
 | Real-time path alone, release seeds 1 to 4 (static placer, floorplan, no allow-fail) | not met: core 116.25, 116.17, 103.08 and 101.32 MHz of 120.24; lane left 159.13, 160.23, 154.97, 149.30 and lane right 152.53, 148.81, 148.04, 152.63 of 150.31; Ethernet 150.15 to 181.09 of 125; no hold violation; seed 1 packed | runs/release_final (commit 0effa50, before the area work) |
-| Units alone at a third above their clocks | met on at least three of four seeds each: lanes 170.3 to 182.9, event image 245.5 to 267.5, sorter 197.0 to 205.3, sums 180.2 to 189.6, framer 183.6 to 197.8, link receiver pair with its decode table 205.9 to 216.6 (seed 1 199.4), Ethernet side 168.7 to 181.5 (rx 195.4 to 220.8), register bus 168.7 to 177.9, core registers 189.0 to 197.6, lane registers 200.2 to 207.3, readout core 166.8 to 171.9 and Ethernet 178.5 to 199.6 (seed 4 164.7 of 166), clock control 198.3 and 200.4 (two seeds), timing unit 174.5 and 170.0 (two seeds); playback Ethernet 159.2 on seed 4 | runs/lane_area, link_area, settings_ram, ooc_readout, timing_receiver, timing_core, ooc_eth, ooc_bus, lane_counters, ooc_playback (each names its commit) |
+| Units alone at a third above their clocks | met on at least three of four seeds each except the Ethernet side (two of four): lanes 161.3 to 175.3, event image 248.5 to 264.5, sorter 197.0 to 205.3, sums 166.0 to 175.0, framer 183.6 to 197.8, link receiver pair with its decode table 205.9 to 216.6 (seed 1 199.4), Ethernet side 171.4 and 176.0 on seeds 1 and 4 and 165.5 and 163.9 of 166 on seeds 2 and 3 (known issue 23), register bus 168.7 to 177.9, core registers 189.0 to 197.6, lane registers 200.2 to 207.3, readout core 166.8 to 171.9 and Ethernet 178.5 to 199.6 (seed 4 164.7 of 166), clock control 198.3 and 200.4 (two seeds), timing unit 174.5 and 170.0 (two seeds); playback Ethernet 159.2 on seed 4 | runs/lane_flipflops, sums_flip_flops, link_area, settings_ram, ooc_readout, reset_crossings, timing_receiver, timing_core, ooc_eth, ooc_bus, lane_counters, ooc_playback (each names its commit) |
 | `make test` on a clean clone with an empty HOME | 27 passed, 0 failed in 15 min 15 s | commit 86dd781 |
 
 ## Known issues
@@ -234,16 +234,33 @@ Missed targets, failing tests and parts not yet built, each with its reason.
 21. The reset-domain crossing check names a register by its name and enable, so flip-flops of one
     always block without an enable are merged, and two separate single samples of one event that
     meet in one register are not found. Its listed rows rest on reasons it cannot verify, some of
-    them on asynchronous reset paths that nextpnr does not time (the Ethernet reset row, the core
-    registers' read gate after a timing reset). A `CLOCK_STATUS` read can show a mixed bit shift.
-22. The Ethernet-domain registers that load from logic of the Ethernet reset (22 crossings, 462
-    cells) have no mend and no reason that holds (the clock and reset plan, Open reset-domain
-    crossings; `make reset-crossing-check` prints them and does not fail on them). They are whole
-    only if the path from the reset's hold flip-flop through the set/reset pins settles within one
-    Ethernet period, which nextpnr does not time. The argued row of the playback memory also rests
-    on the Ethernet reset holding its address register for its whole assertion. The reasons of the
-    argued rows come from reading the RTL, and several rows match whole units by wildcard, so a new
-    crossing inside such a unit passes under that unit's reason. The output schedule can still
-    reload, in the one or two lane edges before its sampled reset acts, from a phase code of partly
-    cleared core registers; the value is whole but can move the idle grid, so a filler may follow
-    the release. The timing reset comes from the PLL_R lock output through a LUT, which can glitch.
+    them on asynchronous reset paths that nextpnr does not time (the core registers' read gate
+    after a timing reset). A `CLOCK_STATUS` read can show a mixed bit shift.
+22. The synchronous Ethernet reset drives about 1,800 set/reset pins from one flip-flop, and that
+    path is timed only in the whole design, which has no routed timing figure (issue 2); every
+    unit alone takes the reset as a port. The argued rows of the reset-domain crossing check come
+    from reading the RTL, and several rows match whole units by wildcard, so a new crossing inside
+    such a unit passes under that unit's reason. The output schedule can still reload, in the one
+    or two lane edges before its sampled reset acts, from a phase code of partly cleared core
+    registers; the value is whole but can move the idle grid, so a filler may follow the release.
+    The timing reset comes from the PLL_R lock output through a LUT, which can glitch. The board
+    case of the Ethernet reset resets the domain with the readout idle, so the flush of waiting
+    records runs only in `make readout-test`.
+23. The Ethernet side alone (`make ooc-eth`, 166 MHz) misses on its committed seed 3 by 0.08 ns
+    (163.88 MHz) and on seed 2 (165.48 MHz) since the Ethernet reset became synchronous (c012d54),
+    on the filter's path from `protocol` through `at_end` into the data checksum adder; seeds 1 and
+    4 reach 171.35 and 175.99 MHz, and over eight seeds the mean is 169.7 MHz against 168.6 MHz
+    before (runs/reset_crossings). The target therefore fails. The energy sums alone keep
+    160 MHz on every seed but with about 14 MHz less margin than before their flip-flop cut
+    (runs/sums_flip_flops), and lane 15 alone is 5 to 15 MHz slower on each seed than before the
+    lanes' cut (runs/lane_flipflops).
+24. The flip-flop cuts rest on rules of the schedule that only the unit testbenches check: a
+    lane's takes are at least seven cycles apart and at most one position of a row passes its own
+    row test (`make lane-test` checks both), and the sums copy the HT threshold a cycle late,
+    which holds because the settings load it at k = 50, before the window; no results case
+    changes the threshold while candidates arrive. No test writes the bank in use at k = 119 to
+    121, the only cycles where the settings read enable of the event image matters. MET and MHT
+    share one magnitude block, so an event whose tower start a schedule move puts inside an MHT
+    run differs from before; such an event is sent as an error frame. The lane testbench check
+    that no two seeds of one row pass is always true now, because the seed history keeps one
+    record a row.
