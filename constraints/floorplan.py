@@ -79,11 +79,23 @@ def drives_only(cell, key):
     return True
 
 
+def in_cluster(cell):
+    if str(cell.type) == "TRELLIS_RAMW":
+        return True
+    return str(cell.type) == "TRELLIS_COMB" and "MODE" in cell.params \
+        and str(cell.params["MODE"]) in ("CCU2", "DPRAM")
+
+
 counts = {}
 for name, cell in ctx.cells:
     if str(cell.type) not in SLICE_TYPES:
         continue
     key = unit_of(name)
+    # The strict legaliser does not finish when the lanes' carry chains and LUT RAMs, whose cells
+    # keep fixed positions to each other, are held in the lane regions, so they are left free.
+    if key is not None and key[0] == "lane" and in_cluster(cell):
+        counts["lane cluster"] = counts.get("lane cluster", 0) + 1
+        continue
     if str(cell.type) == "TRELLIS_FF" and SORTER_SOURCE.search(source_of(cell)):
         key = ("sorter", 0)
     if key is None:

@@ -9,6 +9,8 @@ SEEDS ?= 1 2 3 4
 # the heap placer of nextpnr-ecp5 0.11.1 does not legalise the whole design within the regions
 # of the floorplan, the static placer does
 PLACER ?= static
+# router2 of the same release does not converge on the whole design, router1 does
+ROUTER ?= router1
 # exploratory runs only; a release run leaves it empty
 PNR_EXTRA ?=
 LINT_FLAGS := -Wall -Wno-UNUSEDPARAM -Wno-DECLFILENAME --timing --timescale 1ps/1ps flow/lint.vlt
@@ -99,7 +101,7 @@ reset-crossing-check: $(BUILD)/synth/$(TOP).json ## reset-domain crossings of th
 PNR_DIR = $(BUILD)/pnr/seed$(SEED)
 
 $(BUILD)/pnr/seed%/inputs.sha: FORCE
-	@$(STAMP) $@ $(BUILD)/synth/$(TOP).json $(LPF) $(FLOORPLAN) mk/flow.mk -- $* $(PLACER) $(PNR_EXTRA)
+	@$(STAMP) $@ $(BUILD)/synth/$(TOP).json $(LPF) $(FLOORPLAN) mk/flow.mk -- $* $(PLACER) $(ROUTER) $(PNR_EXTRA)
 
 $(BUILD)/pnr/seed%/$(TOP).config: $(BUILD)/synth/$(TOP).json $(BUILD)/pnr/seed%/inputs.sha
 	$(call require,$(LPF),pnr)
@@ -108,7 +110,7 @@ $(BUILD)/pnr/seed%/$(TOP).config: $(BUILD)/synth/$(TOP).json $(BUILD)/pnr/seed%/
 	# nextpnr exits non-zero on a missed clock after writing its report; the summary is kept
 	# either way, and only a run that meets timing leaves the config behind
 	status=0; nextpnr-ecp5 $(DEVICE_FLAGS) --json $< --lpf $(LPF) --pre-place $(FLOORPLAN) --seed $* \
-	  --placer $(PLACER) --router router2 $(PNR_EXTRA) \
+	  --placer $(PLACER) --router $(ROUTER) $(PNR_EXTRA) \
 	  --textcfg $@.partial --report $(@D)/report.json --detailed-timing-report \
 	  --log $(@D)/nextpnr.log --placed-svg $(@D)/placement.svg > /dev/null 2>&1 || status=$$?; \
 	test -s $(@D)/report.json || { tail -n 30 $(@D)/nextpnr.log; exit 1; }; \
@@ -160,7 +162,7 @@ $(CI_SYNTH_DIR)/$(TOP).json: $(CI_SYNTH_DIR)/inputs.sha $(DP16KD_BLACKBOX)
 pack-ci: $(CI_SYNTH_DIR)/$(TOP).json ## place and route without playback, spy and readout (timing reported, not gating) and pack
 	@mkdir -p $(CI_PNR_DIR)
 	nextpnr-ecp5 $(DEVICE_FLAGS) --json $< --lpf $(LPF) --pre-place $(FLOORPLAN) --seed 1 --placer $(PLACER) \
-	  --router router2 --timing-allow-fail --textcfg $(CI_PNR_DIR)/$(TOP).config --report $(CI_PNR_DIR)/report.json \
+	  --router $(ROUTER) --timing-allow-fail --textcfg $(CI_PNR_DIR)/$(TOP).config --report $(CI_PNR_DIR)/report.json \
 	  --log $(CI_PNR_DIR)/nextpnr.log > /dev/null 2>&1 || { tail -n 30 $(CI_PNR_DIR)/nextpnr.log; exit 1; }
 	-$(PYTHON) tools/timing_summary.py $(CI_PNR_DIR)/report.json $(CI_PNR_DIR)/nextpnr.log
 	$(PYTHON) tools/crossing_check.py $(CI_PNR_DIR)/report.json doc/clocks_resets.rst

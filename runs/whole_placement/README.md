@@ -1,0 +1,84 @@
+# The whole design placed and routed
+
+After the flip-flop cuts of the lanes and the sums (runs/lane_flipflops, runs/sums_flip_flops) the
+whole design needs 61,077 logic sites (73.0 %) and 49,093 flip-flops (58.7 %) on the RTL of
+0cca5c4, against 62,312 and 59,018 before. These runs placed and routed it for the first time. All
+used nextpnr-ecp5 0.11.1 on the real LPF with `--placer static` and `--timing-allow-fail`. They were
+exploratory and ran side by side on one machine with other work, so none is a release run.
+
+## Cause and fix
+
+With the flip-flops cut, the static placer legalises the design without regions in about three
+minutes, but not with the lane regions of `constraints/floorplan.py`: its strict legaliser did not
+end in 25 to 50 minutes with the lane regions as drawn, with each lane pair's band widened by 12
+rows, or with the lanes given the full height of their columns. It legalises with the same regions
+once the lanes' carry chains and distributed RAM cells are left unconstrained (run M), so the
+legaliser fails on clusters of cells that must keep their relative positions inside a region, and
+not on the lanes' density.
+
+router2 did not converge on any placement. Its overuse fell to 13,680 to 16,810 wires within ten
+iterations and then grew again, and every router2 run was stopped. router1 routed the placement of
+run G, on which router2 had failed, in 2,053 s.
+
+## Runs
+
+On the RTL of 0cca5c4 (synthesis 61,077 sites, 49,093 flip-flops):
+
+| Run | Regions | Seed | Router | Outcome |
+|---|---|---|---|---|
+| G | links only | 1 | router2 | placed; overuse 13,680 wires at iteration 10, 19,359 at 15, stopped |
+| H | links only | 1 | router1 | routed in 2,053 s, timing below, packs |
+| I | none | 3 | router2 | placed; overuse 16,223 at iteration 10, 18,942 at 13, stopped |
+| J | the floorplan | 1 | | strict legalisation had not ended after 50 min, stopped |
+| L | the floorplan, lanes in the full height of their columns | 1 | | strict legalisation had not ended after 25 min, stopped |
+| M | the floorplan, lane carry chains and LUT RAM free | 1 | router1 | RESULT_M |
+| N | as M | 2 | router1 | RESULT_N |
+
+On the first cuts (merge e718612 of a510bed and 8728a5f, 60,558 sites and 50,762 flip-flops):
+
+| Run | Regions | Seed | Router | Outcome |
+|---|---|---|---|---|
+| A | the floorplan | 1 | | strict legalisation had not ended after 20 min, stopped |
+| B | none | 1 | router2 | placed in under 10 min; overuse 27,513 wires at iteration 5, 29,459 at 10, stopped |
+| C | none, heap placer | 1 | | `Unable to find legal placement for cell 'core.image.hold_data_LUT4_Z_83_B_TRELLIS_FF_Q'` |
+| D | none | 2 | router2 | placed; overuse 14,395 at iteration 11, 24,304 at 17, stopped |
+| E | links only | 1 | router2 | placed; overuse 16,810 at iteration 7, 21,920 at 12, stopped |
+| F | the floorplan, lane bands 12 rows wider | 1 | | strict legalisation had not ended after 12 min, stopped |
+
+## Timing of run H
+
+```
+clock                                            achieved MHz target MHz  result
+$glbnet$eth_clock$TRELLIS_IO_IN                        119.89     125.00  MISSED
+$glbnet$lane_left_clock                                151.47     150.31  met
+$glbnet$lane_right_clock                               143.04     150.31  MISSED
+$glbnet$rgmii_rx_clock$TRELLIS_IO_IN                   150.44     125.00  met
+bunch_clock$TRELLIS_IO_IN                             1154.73      40.08  met
+core_clock                                              87.02     120.25  MISSED
+hold violations: 0
+```
+
+The placer's estimate for the core clock was 66.19 MHz. The worst core path runs from the seed
+threshold register of the settings block (`settings.sv`, placed at x 49, y 29) through 5.33 ns of
+routing to the seed test of lane 13 at x 108, y 92, 11.49 ns in all. Every lane reads that register
+directly. The worst Ethernet path is the transmit arbiter's source select into the readout sender's
+word register (8.34 ns), and the worst right lane path the comma search of link 16 into its symbol
+register (6.99 ns). `tools/crossing_check.py` finds one crossing over its bound: a handshake
+address of the right lane requester reaches the lane register block in 8.54 ns against 6.60 ns.
+The configuration packs (`ecppack`, 1.7 MB) and passes the pin check of `tools/pinplan.py`, after
+that check was mended to want a bidirectional buffer for the MDIO data pin.
+
+The placement of run H is `placement.png`: links on the edges (blue), lanes in
+green, the sorter in purple, the sums in orange, the event image in red and the other logic
+(readout, playback, Ethernet, registers) in grey. Without lane regions the placer puts that other
+logic in the upper left quarter and the left lanes below it, away from their links.
+
+![placement of run H](placement.png)
+
+## What follows
+
+The flow now leaves the lanes' carry chains and distributed RAM out of their regions and routes
+with router1. Timing is far from closure: the seed threshold and the other registers that all
+sixteen lanes read need a copy beside each lane, as the row bus has, and the Ethernet and right
+lane paths need the same reading. Nothing here was run on more than one seed with the same
+settings, and the release runs (`make release-runs`) were not made.
