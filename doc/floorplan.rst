@@ -16,7 +16,10 @@ the same region. About 1,900 LUTs stay free that way. The sorter's result regist
 the framer's nets, so a flip-flop whose source line is in the sorter is put in the sorter's region.
 Block RAMs and multipliers are not constrained, because the EBR and DSP rows (y = 10, 22, 34, 46,
 58, 70 and 82) do not fall into every band, and the placer puts them next to their lane. The
-decode table of a pair of links is left to the placer in the same way.
+decode table of a pair of links is left to the placer in the same way. The carry chains and the
+distributed RAMs of the lanes are left free as well. Their cells keep fixed positions to each
+other, and with them held in the lane regions the static placer's strict legaliser did not finish
+in 25 to 50 minutes, while it finishes within minutes when they are free (runs/whole_placement).
 
 Regions
 -------
@@ -76,7 +79,9 @@ them, so the flow uses ``--placer static``. With this floorplan and its earlier 
 converged in 28 to 130 iterations on ten runs, and one run of an earlier netlist still had 37
 overused wires at iteration 139. A looser floorplan, with lanes and links overlapping by four
 columns, still had 1,344 overused wires at iteration 25. The run records in ``runs/floorplan``
-give the figures.
+give the figures. On the whole design router2 does not converge: its overuse falls to between
+13,000 and 17,000 wires within ten iterations and then grows. router1 routes it in about 35
+minutes, so the flow uses ``--router router1`` (runs/whole_placement).
 
 Density and flip-flop groups
 ----------------------------
@@ -88,7 +93,8 @@ static placer ended its global placement with the whole design with 20 to 27 % f
 in the lane regions, against 4 % without regions, and neither placer finished the strict
 legalisation (runs/placement_legalise). Since a0ebd54 a lane holds about 1,180 flip-flops against
 1,260 logic sites in the whole-design synthesis (runs/lane_flipflops), so the lanes are bound by
-their LUTs again. The whole design has not been placed with these lanes.
+their LUTs again. With these lanes the whole design legalises without regions, and with the
+regions once the lanes' clusters are free.
 
 Placement picture
 -----------------
