@@ -230,7 +230,9 @@ rows 20 to 23 are taken from the fifth row one a cycle (the drain) instead of wa
 rows of the schedule. The drain has no seed values at hand, so their threshold comparison is made
 when they enter the history (k = 116 to 131) and ANDed into the test bit. A seed passes only if it
 is at least 1, so a row of zeros never decides anything. The threshold is used from k = 57 (seed
-row 0) to k = 133 (seed row 19).
+row 0) to k = 133 (seed row 19). Each lane takes it, with a zero replaced by 1, into a register of
+its own that carries a ``keep`` attribute, one cycle after the settings load it at k = 50, so no
+lane reads the threshold or its zero test across the die.
 
 Lane 15 keeps the cyclic flags of the last eight rows and picks the relaxed test bit of a record
 whose row is cyclic at its seed's value.

@@ -166,7 +166,12 @@ module lane_seed #(
   logic [7:0] threshold;
   logic       entry_threshold_ok;
 
-  assign threshold          = (seed_threshold == 8'd0) ? 8'd1 : seed_threshold;
+  // Each lane keeps its own copy of the threshold, because all sixteen would otherwise read one
+  // register and its zero test across the die. The settings load it at k = 50 and the lanes use
+  // it from k = 57, so the copy is a cycle late without effect.
+  (* keep *) always_ff @(posedge core_clock)
+    threshold <= (seed_threshold == 8'd0) ? 8'd1 : seed_threshold;
+
   assign entry_threshold_ok = m4_eta < 5'd20 || m4_seed >= threshold;
 
   logic entry_strict, entry_relaxed, entry_passes, row_end, history_shift;
