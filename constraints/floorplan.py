@@ -43,7 +43,6 @@ regions[("framer", 0)] = region("framer", MIDDLE, (36, 52))
 patterns = [
     (re.compile(r"^links\[(\d+)\]\."), lambda match: ("link", int(match.group(1)) // 4)),
     (re.compile(r"^core\.lanes\[(\d+)\]\."), lambda match: ("lane", int(match.group(1)) // 2)),
-    (re.compile(r"^core\.g_unit_reset\[([0-9]|1[0-5])\]\."), lambda match: ("lane", int(match.group(1)) // 2)),
     (re.compile(r"^core\.sorter\."), lambda match: ("sorter", 0)),
     (re.compile(r"^core\.framer\."), lambda match: ("framer", 0)),
 ]

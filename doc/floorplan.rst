@@ -61,8 +61,6 @@ Resets
 
 Reset copies are placed by the placer next to their loads: one core and one lane reset copy per
 bank of links, one core reset copy per unit in the core, and one copy per link and per FIFO. The
-reset copy of each lane (``core.g_unit_reset[0]`` to ``[15]``) is held in its lane's region,
-because the placer otherwise left it up to 6.2 ns of routing from the 85 flip-flops it resets. The
 copies of the event image that reach every link (row flags, bus load enables, request copies) have
 no reset. The clock and reset plan lists them.
 
