@@ -1060,5 +1060,5 @@ answered by the design as it stands.
        die at 125 MHz can exceed the Ethernet period.
      - low
      - Open. The path is timed only in the whole design, because the reset is a port of every
-       unit timed out of context.
-     - whole-design routing (README known issues)
+       unit timed out of context. In one routed seed its net reaches its farthest load in 5.33 ns.
+     - whole-design routing, one seed (runs/whole_placement, run P3)

@@ -102,8 +102,9 @@ Placement picture
 ``tools/placement_png.py`` draws a routed design (``nextpnr-ecp5 --write``) with one square for
 each tile, coloured by the unit with most cells in it: links left (dark blue) and right (light
 blue), event image (red), even and odd jet lanes (dark and light green), sorter (purple), energy
-sums (orange), framer (brown), output path (pink), other logic (grey). The picture below is seed 3 of
-run v4f in ``runs/floorplan``, drawn by ``python3 tools/placement_png.py ROUTED.json
-doc/floorplan.png``.
+sums (orange), framer (brown), output path (pink), other logic (grey). The picture below is run P3
+in ``runs/whole_placement``, the whole design with the lanes' own threshold copies (f49afa4) on
+seed 1, drawn by
+``python3 tools/placement_png.py ROUTED.json doc/floorplan.png``.
 
 .. image:: floorplan.png

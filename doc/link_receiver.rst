@@ -430,9 +430,10 @@ Limitations
   the link receivers.
 * Out of context a pair of receivers with its table reaches 205.9 to 216.6 MHz on the lane clock
   on three of four seeds and 199.4 MHz on the fourth, against 200 MHz. The longest paths run from
-  the table's output register, across 1.3 to 1.6 ns of routing, into the frame logic. The
-  receiver with its tables has not been placed in the real-time path or the whole design, so
-  no routed figure on the device's lane clocks exists for it.
+  the table's output register, across 1.3 to 1.6 ns of routing, into the frame logic. In the
+  whole design, on the one routed seed of the committed flow, the lane clocks reach 129.99 and
+  144.22 MHz against 150.31 MHz, limited by paths from the lane register blocks into the
+  receivers (runs/whole_placement).
 * Drift beyond half the eye costs about 60 frames per realignment, as described above.
 * The tag check assumes that the same sequence value does not return, four frame
   boundaries later, on a row that was never rewritten in between.

@@ -18,7 +18,7 @@ the testbenches `sim/tb/` and `tests/`, the host package `host/`, the constraint
 |---|---|
 | `make test` | everything CI runs (`.ci/run` calls it): lint, model tests, vector and table regeneration checks, unit testbenches, the board testbench on the CI cases, scenarios and schedule moves, the Ethernet and board cases, the random-start run, the four-state Icarus run, the block RAM model test, the planted-fault table, the document parse, and the synthesis of the whole design with its logic sites by unit and its reset-domain crossings against the clock and reset plan (placement is outside CI, known issue 1); the last line is `N passed, M failed` |
 | `make help` | every target with a line of help |
-| `make release-runs`, `make pack-ci` | seeds 1 to 4 of the whole design with the static placer and the floorplan, without any allow-fail option, all reported, then the pack; and one seed of the design without playback, spy and readout (outside CI; neither places today) |
+| `make release-runs`, `make pack-ci` | seeds 1 to 4 of the whole design with the static placer, the floorplan and router1, without any allow-fail option, all reported, then the pack; and one seed of the design without playback, spy and readout (outside CI, about 45 minutes a seed; timing is not met, known issue 2) |
 | `make model` | Murphi checks of the register handshake and of the register protocol's replay rule (outside CI, needs Debian's rumur) |
 | `make sim-eth`, `make sim-board` | Ethernet, register-bus and reset cases, and readout, playback, spy and holdover cases on the board testbench (in CI) |
 | `make sim-random-start` | the first frames after the power-on reset and events with a jet in every η row, from random flip-flop start values with four seeds (in CI) |
@@ -103,9 +103,9 @@ CI run named in the last row.
 | Register handshake and replay rule model checks | pass, 171,856 and 428,982 states, 11 and 8 planted faults caught | `make model` (runs/model_check, runs/model_replay) |
 | Planted faults (tests/mutations.tsv) | 11 active rows, all caught (row 14, the zero-row rewrite of the lanes, caught with random block RAM contents); row 8 equivalent, rows 1 and 6 retired | `make mutation-check` |
 | Pins: every port has its ball and I/O standard, checked against the Trellis database | pass | `make pinplan-check` |
-| Whole design synthesizes | pass, 44,555 LUT4, 4,872 CCU2C, 729 TRELLIS_DPR16X4, 49,093 flip-flops (58.7 %, and 2,624 more moved into block RAM output registers), 162 DP16KD, 74 MULT18X18D; 61,077 logic sites after packing (73.0 %) | `make synth` on 0cca5c4 (`build/synth/units.txt` by unit; runs/lane_flipflops, runs/sums_flip_flops) |
-| Whole design places, routes and packs | **no**: neither placer legalizes it at 74.3 % of the logic sites and 70.6 % of the flip-flops; without playback, spy and readout (67.3 %) it places, and router2 had not converged after 109 iterations | runs/placement_legalise (c7dfd80) |
-| Whole design, every clock met | **not met**, no whole-design timing figure (nothing routes) | known issue 1 |
+| Whole design synthesizes | pass, 44,555 LUT4, 4,872 CCU2C, 729 TRELLIS_DPR16X4, 49,093 flip-flops (58.7 %, and 2,624 more moved into block RAM output registers), 162 DP16KD, 74 MULT18X18D; 61,077 logic sites after packing (73.0 %); 61,142 and 49,221 flip-flops on f49afa4 | `make synth` on 0cca5c4 and f49afa4 (`build/synth/units.txt` by unit; runs/lane_flipflops, runs/sums_flip_flops) |
+| Whole design places, routes and packs | yes, outside CI: static placer with the floorplan and router1, the configuration packs and passes the pin check; two clock crossings over their bounds | runs/whole_placement (run P3 on f49afa4; runs H and N on 0cca5c4) |
+| Whole design, every clock met | **not met**: core 116.21 of 120.25 MHz, lane left 129.99 and lane right 144.22 of 150.31, Ethernet 114.57 of 125; PHY receive and bunch clocks met, no hold violation; one seed, with `--timing-allow-fail` | runs/whole_placement (run P3 on f49afa4), known issue 2 |
 | Real-time path alone, release seeds 1 to 4 (static placer, floorplan, no allow-fail) | not met: core 116.25, 116.17, 103.08 and 101.32 MHz of 120.24; lane left 159.13, 160.23, 154.97, 149.30 and lane right 152.53, 148.81, 148.04, 152.63 of 150.31; Ethernet 150.15 to 181.09 of 125; no hold violation; seed 1 packed | runs/release_final (commit 0effa50, before the area work) |
 | Units alone at a third above their clocks | met on at least three of four seeds each except the Ethernet side (two of four): lanes 161.3 to 175.3, event image 248.5 to 264.5, sorter 197.0 to 205.3, sums 166.0 to 175.0, framer 183.6 to 197.8, link receiver pair with its decode table 205.9 to 216.6 (seed 1 199.4), Ethernet side 171.4 and 176.0 on seeds 1 and 4 and 165.5 and 163.9 of 166 on seeds 2 and 3 (known issue 23), register bus 168.7 to 177.9, core registers 189.0 to 197.6, lane registers 200.2 to 207.3, readout core 166.8 to 171.9 and Ethernet 178.5 to 199.6 (seed 4 164.7 of 166), clock control 198.3 and 200.4 (two seeds), timing unit 174.5 and 170.0 (two seeds); playback Ethernet 159.2 on seed 4 | runs/lane_flipflops, sums_flip_flops, link_area, settings_ram, ooc_readout, reset_crossings, timing_receiver, timing_core, ooc_eth, ooc_bus, lane_counters, ooc_playback (each names its commit) |
 | `make test` on a clean clone with an empty HOME | 27 passed, 0 failed in 15 min 15 s | commit 86dd781 |
@@ -114,26 +114,31 @@ CI run named in the last row.
 
 Missed targets, failing tests and parts not yet built, each with its reason.
 
-1. **The whole design does not place.** After the area work it needs 62,136 logic sites (74.3 %)
-   and 59,037 flip-flops (70.6 %) on c7dfd80. nextpnr-ecp5 lets the eight flip-flops of a tile share
-   one clock and one set/reset net, and its strict legaliser, shared by the heap and static placers,
-   finds no tile near the lanes for flip-flops of small set/reset groups and then, with those
-   groups removed, not for plain lane flip-flops either. No heap run got past its first iteration
-   and no static run finished legalising, with or without the floorplan (runs/placement_legalise).
-   Turning small synchronous-reset groups into logic (`SMALL_RESET_GROUP`) costs 2,300 to 4,600
-   logic sites and did not help, so the release flow leaves it off. The design without playback,
-   spy and readout (67.3 %) placed, and router2 had not converged after 109 iterations (`make
-   pack-ci`). CI therefore synthesizes the whole design but neither places, routes nor packs it, and
-   `make release-runs` fails. The ways on are fewer flip-flops in the lanes, a delay-tap scanner
-   shared by the links of a bank, and lane regions sized for the lanes' flip-flops.
-2. **Timing is not closed.** No routed figure of the whole design exists (issue 1). The last routed
-   figure is the real-time path alone before the area work, 116.25 MHz on the core clock against
-   120.24 MHz on the best of four release seeds of 0effa50, with the lane clocks met on seed 1 only
-   (runs/release_final), limited by the row η, flag and settings registers that all sixteen lanes
-   read across the die and by the receivers' symbol stages. Every unit alone meets its
-   out-of-context target on at least three of four seeds, except that the readout's Ethernet side
-   misses on seed 4 (164.7 of 166 MHz) and playback's Ethernet side on seed 4 (159.2 MHz), and the
-   link pair reaches 199.4 of 200 MHz on seed 1.
+1. **The whole design places and routes, but not in CI and not with every clock met.** After the
+   flip-flop cuts of the lanes and the sums it needs 61,077 logic sites (73.0 %) and 49,093
+   flip-flops (58.7 %) on 0cca5c4. The static placer legalises it without lane regions in a few
+   minutes, and with the floorplan once the lanes' carry chains and LUT RAMs are left out of their
+   regions; with them held in, its strict legaliser did not finish in 25 to 50 minutes. router2
+   does not converge on any placement; router1 routes the floorplanned design in 36 to 65 minutes
+   (runs N and P3) and the configuration packs (runs/whole_placement). A place and route takes
+   about an hour, more than CI's time, so CI synthesizes the whole design but neither places,
+   routes nor packs it, and the reduced `make pack-ci` has not been run with router1. Holding the
+   lanes' reset copies in their regions also kept the legaliser from finishing. The region of a unit is found from cell names, which synthesis gives after nets, so a
+   change elsewhere can move cells into a region (the sorter's region took 5,602 cells on 0cca5c4
+   and 7,212 after a change inside the lanes).
+2. **Timing is not closed.** The one routed seed of the committed flow (run P3 on f49afa4, seed 1)
+   reaches 116.21 MHz on the core clock against 120.25 MHz, 129.99 and 144.22 MHz on the left and
+   right lane clocks against 150.31 MHz and 114.57 MHz on the Ethernet clock against 125 MHz; the
+   PHY receive and bunch clocks are met, with no hold violation. Two clock crossings exceed their
+   bounds: a left lane handshake address into the lane register block (7.43 ns against 6.60 ns)
+   and the phase code of the output path (2.75 ns against 1.60 ns, which the output bit phase of
+   issue 5 rests on). The worst paths are the readout ring lookup (core), the lane register
+   blocks' access strobe into the links' error events (lanes) and the readout sender into the
+   transmit arbiter (Ethernet). No release run (`make release-runs`, four seeds without
+   allow-fail) was made. Every unit alone meets its out-of-context target on at least three of
+   four seeds, except the Ethernet side (issue 23), the readout's Ethernet side on seed 4 (164.7 of
+   166 MHz), playback's Ethernet side on seed 4 (159.2 MHz) and the link pair on seed 1 (199.4 of
+   200 MHz).
 3. The settings commit has open review findings (R6-1 to R6-3, R6-5 to R6-7, R6-9 in
    doc/design_review.rst): a copy and bank switch can complete between a clock loss and the
    retained-write block, a write in the switch cycle has no stated outcome, a crossing reset that
@@ -236,9 +241,10 @@ Missed targets, failing tests and parts not yet built, each with its reason.
     meet in one register are not found. Its listed rows rest on reasons it cannot verify, some of
     them on asynchronous reset paths that nextpnr does not time (the core registers' read gate
     after a timing reset). A `CLOCK_STATUS` read can show a mixed bit shift.
-22. The synchronous Ethernet reset drives about 1,800 set/reset pins from one flip-flop, and that
-    path is timed only in the whole design, which has no routed timing figure (issue 2); every
-    unit alone takes the reset as a port. The argued rows of the reset-domain crossing check come
+22. The synchronous Ethernet reset drives 1,801 pins from one flip-flop, and that path is timed
+    only in the whole design (every unit alone takes the reset as a port): in run P3 its net
+    reaches its farthest load in 5.33 ns of the 8 ns period, on one seed whose Ethernet clock is
+    not met (issue 2). The argued rows of the reset-domain crossing check come
     from reading the RTL, and several rows match whole units by wildcard, so a new crossing inside
     such a unit passes under that unit's reason. The output schedule can still reload, in the one
     or two lane edges before its sampled reset acts, from a phase code of partly cleared core
@@ -256,9 +262,10 @@ Missed targets, failing tests and parts not yet built, each with its reason.
     lanes' cut (runs/lane_flipflops).
 24. The flip-flop cuts rest on rules of the schedule that only the unit testbenches check: a
     lane's takes are at least seven cycles apart and at most one position of a row passes its own
-    row test (`make lane-test` checks both), and the sums copy the HT threshold a cycle late,
-    which holds because the settings load it at k = 50, before the window; no results case
-    changes the threshold while candidates arrive. No test writes the bank in use at k = 119 to
+    row test (`make lane-test` checks both), each lane copies the seed threshold a cycle late,
+    which holds because the settings load it at k = 50 and the lanes use it from k = 57, and the
+    sums copy the HT threshold a cycle late, which holds because the settings load it at k = 50,
+    before the window. No results case changes the HT threshold while candidates arrive. No test writes the bank in use at k = 119 to
     121, the only cycles where the settings read enable of the event image matters. MET and MHT
     share one magnitude block, so an event whose tower start a schedule move puts inside an MHT
     run differs from before; such an event is sent as an error frame. The lane testbench check

@@ -76,8 +76,9 @@ now expects 640.
 
 ## Not checked
 
-The fan-out of the synchronous Ethernet reset is timed only in the whole design, which does not
-place yet, so its 8 ns path to 1,800 set/reset pins across the die is not checked. A torn register cannot be shown in simulation, where a reset
+The fan-out of the synchronous Ethernet reset is timed only in the whole design. In the one
+routed seed of the committed flow its net reaches the farthest of its 1,801 loads in 5.33 ns
+(runs/whole_placement, run P3), and no release run has checked it. A torn register cannot be shown in simulation, where a reset
 reaches every flip-flop at once, so the mends rest on the structure the check reads and on the unit
 tests of their logic (readout, bus and clocking tests). The reasons of the argued rows come from
 reading the RTL.

@@ -65,8 +65,9 @@ sites fewer, and the sums use 42 MULT18X18D instead of 44. `make reset-crossing-
 
 ## Not checked
 
-The whole design was not placed, so neither the placement of the sums between the lanes nor their
-routed timing is known. The count decision now drives the multiplier inputs through a carry chain,
+The whole design was placed and routed afterwards (runs/whole_placement). Its worst core path on
+the routed seed of f49afa4 lies in the readout, and the slack of the sums' own paths there was not
+listed. The count decision now drives the multiplier inputs through a carry chain,
 which is timed out of context only. Before, the candidate ports went straight into the multipliers,
 a route that the out-of-context runs do not time either. The load enable of the settings read
 register keeps the read at k = 26 + 4η, and no test writes a row of the bank in use between
