@@ -23,8 +23,8 @@ run G, on which router2 had failed, in 2,053 s, and the floorplanned placements 
 The worst core path of runs H and N ran from the seed threshold register of the settings block
 through its zero test, which synthesis had built once for all sixteen lanes, across the die into a
 lane's seed test (11.49 ns in H, 9.72 ns in N). Each lane now keeps its own copy of the threshold
-(f49afa4), and with it the core clock of the floorplanned seed 1 rose from 84.46 to 81.92 MHz in the
-placer's estimate but from RESULT_M_CORE to 116.21 MHz routed (run P3 against run M).
+(f49afa4). With the same settings as run H (link regions only, seed 1) the core clock rose from
+87.02 to 109.12 MHz (run P4), and the floorplanned seed 1 reached 116.21 MHz (run P3).
 
 Holding each lane's reset copy (`core.g_unit_reset[k]`, which the placer had left up to 6.2 ns
 from its 85 flip-flops in run H) in its lane's region again kept the strict legaliser from
@@ -50,7 +50,7 @@ On f49afa4, the lanes with their own threshold copies (61,142 sites, 49,221 flip
 |---|---|---|---|---|
 | P1, P2 | the floorplan with each lane's reset copy in its lane's region | 1, 2 | | strict legalisation had not ended after 30 min, stopped |
 | P3 | the floorplan, lane carry chains and LUT RAM free (as committed) | 1 | router1 | routed in 2,162 s, timing below, packs, pin check passes |
-| P4 | links only | 1 | router1 | RESULT_P4 |
+| P4 | links only | 1 | router1 | routed in 2,824 s: core 109.12, lane left 156.40 (met), lane right 130.23, Ethernet 119.45, PHY receive 152.79 (met) MHz, no hold violation; one crossing over its bound (9.28 ns against 6.60 ns) |
 
 On the first cuts (merge e718612 of a510bed and 8728a5f, 60,558 sites and 50,762 flip-flops):
 
