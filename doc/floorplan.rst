@@ -80,7 +80,7 @@ converged in 28 to 130 iterations on ten runs, and one run of an earlier netlist
 overused wires at iteration 139. A looser floorplan, with lanes and links overlapping by four
 columns, still had 1,344 overused wires at iteration 25. The run records in ``runs/floorplan``
 give the figures. On the whole design router2 does not converge: its overuse falls to between
-13,000 and 17,000 wires within ten iterations and then grows. router1 routes it in about 35
+13,000 and 17,000 wires within ten iterations and then grows. router1 routes it in 36 to 113
 minutes, so the flow uses ``--router router1`` (runs/whole_placement).
 
 Density and flip-flop groups

@@ -119,9 +119,9 @@ Missed targets, failing tests and parts not yet built, each with its reason.
    flip-flops (58.7 %) on 0cca5c4. The static placer legalises it without lane regions in a few
    minutes, and with the floorplan once the lanes' carry chains and LUT RAMs are left out of their
    regions; with them held in, its strict legaliser did not finish in 25 to 50 minutes. router2
-   does not converge on any placement; router1 routes the floorplanned design in 36 to 65 minutes
-   (runs N and P3) and the configuration packs (runs/whole_placement). A place and route takes
-   about an hour, more than CI's time, so CI synthesizes the whole design but neither places,
+   does not converge on any placement; router1 routes the floorplanned design in 36 to 113 minutes
+   (runs M, N and P3) and the configuration packs (runs/whole_placement). A place and route takes
+   up to two hours, more than CI's time, so CI synthesizes the whole design but neither places,
    routes nor packs it, and the reduced `make pack-ci` has not been run with router1. Holding the
    lanes' reset copies in their regions also kept the legaliser from finishing. The region of a unit is found from cell names, which synthesis gives after nets, so a
    change elsewhere can move cells into a region (the sorter's region took 5,602 cells on 0cca5c4

@@ -18,13 +18,14 @@ not on the lanes' density.
 
 router2 did not converge on any placement. Its overuse fell to 13,680 to 16,810 wires within ten
 iterations and then grew again, and every router2 run was stopped. router1 routed the placement of
-run G, on which router2 had failed, in 2,053 s, and the floorplanned placements in 36 to 65 min.
+run G, on which router2 had failed, in 2,053 s, and the floorplanned placements in 36 to 113 min.
 
 The worst core path of runs H and N ran from the seed threshold register of the settings block
 through its zero test, which synthesis had built once for all sixteen lanes, across the die into a
 lane's seed test (11.49 ns in H, 9.72 ns in N). Each lane now keeps its own copy of the threshold
 (f49afa4). With the same settings as run H (link regions only, seed 1) the core clock rose from
-87.02 to 109.12 MHz (run P4), and the floorplanned seed 1 reached 116.21 MHz (run P3).
+87.02 to 109.12 MHz (run P4), and on the floorplanned seed 1 from 109.71 to 116.21 MHz (run M
+against run P3).
 
 Holding each lane's reset copy (`core.g_unit_reset[k]`, which the placer had left up to 6.2 ns
 from its 85 flip-flops in run H) in its lane's region again kept the strict legaliser from
@@ -41,7 +42,7 @@ On the RTL of 0cca5c4 (synthesis 61,077 sites, 49,093 flip-flops):
 | I | none | 3 | router2 | placed; overuse 16,223 at iteration 10, 18,942 at 13, stopped |
 | J | the floorplan | 1 | | strict legalisation had not ended after 50 min, stopped |
 | L | the floorplan, lanes in the full height of their columns | 1 | | strict legalisation had not ended after 25 min, stopped |
-| M | the floorplan, lane carry chains and LUT RAM free | 1 | router1 | RESULT_M |
+| M | the floorplan, lane carry chains and LUT RAM free | 1 | router1 | routed in 6,762 s: core 109.71, lane left 132.80, lane right 134.88, Ethernet 123.37, PHY receive 145.12 (met) MHz, no hold violation |
 | N | as M | 2 | router1 | routed in 3,918 s: core 102.90, lane left 139.55, lane right 153.35 (met), Ethernet 114.63, PHY receive 129.13 (met) MHz, no hold violation |
 
 On f49afa4, the lanes with their own threshold copies (61,142 sites, 49,221 flip-flops):
