@@ -19,7 +19,7 @@ Block RAMs and multipliers are not constrained, because the EBR and DSP rows (y 
 decode table of a pair of links is left to the placer in the same way. The carry chains and the
 distributed RAMs of the lanes are left free as well. Their cells keep fixed positions to each
 other, and with them held in the lane regions the static placer's strict legaliser did not finish
-in 25 to 50 minutes, while it finishes within minutes when they are free (runs/whole_placement).
+in 20 minutes to 4 h 30 min, while it finishes within minutes when they are free (runs/whole_placement).
 
 Regions
 -------

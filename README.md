@@ -118,7 +118,7 @@ Missed targets, failing tests and parts not yet built, each with its reason.
    flip-flop cuts of the lanes and the sums it needs 61,077 logic sites (73.0 %) and 49,093
    flip-flops (58.7 %) on 0cca5c4. The static placer legalises it without lane regions in a few
    minutes, and with the floorplan once the lanes' carry chains and LUT RAMs are left out of their
-   regions; with them held in, its strict legaliser did not finish in 25 to 50 minutes. router2
+   regions; with them held in, its strict legaliser did not finish in 20 minutes to 4 h 30 min. router2
    does not converge on any placement; router1 routes the floorplanned design in 36 to 113 minutes
    (runs M, N and P3) and the configuration packs (runs/whole_placement). A place and route takes
    up to two hours, more than CI's time, so CI synthesizes the whole design but neither places,

@@ -10,7 +10,7 @@ exploratory and ran side by side on one machine with other work, so none is a re
 
 With the flip-flops cut, the static placer legalises the design without regions in about three
 minutes, but not with the lane regions of `constraints/floorplan.py`: its strict legaliser did not
-end in 25 to 50 minutes with the lane regions as drawn, with each lane pair's band widened by 12
+end in 20 minutes to 4 h 30 min with the lane regions as drawn, with each lane pair's band widened by 12
 rows, or with the lanes given the full height of their columns. It legalises with the same regions
 once the lanes' carry chains and distributed RAM cells are left unconstrained (run M), so the
 legaliser fails on clusters of cells that must keep their relative positions inside a region, and
@@ -41,7 +41,7 @@ On the RTL of 0cca5c4 (synthesis 61,077 sites, 49,093 flip-flops):
 | H | links only | 1 | router1 | routed in 2,053 s, timing below, packs |
 | I | none | 3 | router2 | placed; overuse 16,223 at iteration 10, 18,942 at 13, stopped |
 | J | the floorplan | 1 | | strict legalisation had not ended after 50 min, stopped |
-| L | the floorplan, lanes in the full height of their columns | 1 | | strict legalisation had not ended after 25 min, stopped |
+| L | the floorplan, lanes in the full height of their columns | 1 | | strict legalisation had not ended after 4 h 30 min, stopped |
 | M | the floorplan, lane carry chains and LUT RAM free | 1 | router1 | routed in 6,762 s: core 109.71, lane left 132.80, lane right 134.88, Ethernet 123.37, PHY receive 145.12 (met) MHz, no hold violation |
 | N | as M | 2 | router1 | routed in 3,918 s: core 102.90, lane left 139.55, lane right 153.35 (met), Ethernet 114.63, PHY receive 129.13 (met) MHz, no hold violation |
 
