@@ -623,14 +623,19 @@ leaves the disparity unchanged. A frame start is taken only after such an idle w
 K28.5 on the grid before it. No symbol is ever cut, and the frame begins in the column that its
 first symbol was encoded for.
 
-*Resets and jumps.* During a core reset the gearbox sends K28.5 on the grid of the frames it was
-sending. After the release the phase is measured again, the frame position is reloaded and the core
-side must see a whole frame of strobes on schedule, so frames resume at the second frame start after
-the release, not the first. The grid is the same, so the line needs no filler and a receiver stays
-aligned. The phase measurement and the frame schedule take the output reset from one sample on the
-lane clock, so they change only on a lane edge and the gearbox, which runs on, never reads them
-partly cleared. They leave the reset one lane edge after the output reset, and the frame position
-is reloaded from the core side, so the frames keep their times. A right lane reset does not touch
+*Resets and jumps.* During a core reset the gearbox sends K28.5 and, once the schedule has taken
+the reset (below), keeps the symbol grid it has. After the release the phase is measured again, the frame position is reloaded and the core side
+must see a whole frame of strobes on schedule, so frames resume at the second frame start after the
+release, not the first. The frames after the release follow the event cycle that starts at the
+release, so a filler moves the idles onto their symbol grid when it differs, and a receiver
+realigns on the K28.5 after it. The phase measurement and the frame schedule take the output reset
+from one sample on the lane clock, so they change only on a lane edge and the gearbox, which runs
+on, never reads them partly cleared. In the one or two lane edges before that sample acts, the
+schedule can still reload from a phase code taken from the cleared core registers; the code is
+whole, and when the reset begins while idles are sent it can move their grid, with a filler, at
+the start of the reset. The phase measurement and the frame schedule leave the reset one lane edge
+after the output reset, and the frame position is reloaded from the core side, so every frame
+keeps its delay from its event's core cycles. A right lane reset does not touch
 the output path. A relock restarts the gearbox with its serializers, and after the phase is
 measured the first frame start is sent. The frame position is loaded in the window with k < 4, about 68 core cycles before the frame start at k = 72, so the
 filler comes about 30 idles before that frame, and the receiver model of the testbench realigns 291
@@ -663,6 +668,8 @@ symbol with its own running disparity and realigns on a comma off its grid, drop
 overlaps that comma. The line must carry no code, disparity or control error except in the frames of
 the schedule jump, no realignment in any reset but the relock, and at most one per link after power-
 on, the relock and the jump, which must end at least 200 bits (20 after the jump) before the frame.
+The core stand-in of the test keeps its event cycle through the core reset, so there the release
+leaves the symbol grid where it was, and a release that moves the grid is not run in this test.
 The receiver starts again after the relock, while the serializers restart. The test runs at each of
 the four power-on bit phases and requires all four to appear. The first two testbenches are also run
 once with a planted one-bit error and must fail.

@@ -109,8 +109,9 @@ by the state of the board.
    * - running, crossing counter valid, event read in the current schedule
      - frames with results (flags 1)
    * - core in reset, and after it up to the second frame start after the release
-     - idle K28.5 symbols, one filler of 1 to 13 bits that moves them onto the frame's symbol grid,
-       and a D21.5 or K28.5 in the slot of symbol 53 that sets the running disparity for the frame
+     - idle K28.5 symbols, a filler of 1 to 13 bits where the idles are off the frame's symbol
+       grid, and a D21.5 or K28.5 in the slot of symbol 53 that sets the running disparity for the
+       frame
    * - after a core reset until the first BCR, for every event whose cycle k = 0 came while the
        crossing counter was not valid, and for the events whose cycle k = 0 came before a BCR that
        moved the schedule
@@ -118,7 +119,8 @@ by the state of the board.
    * - after a BCR that moves the schedule, from the end of the frame in progress, which is
        completed with undefined content, to the first frame start of the new schedule that is
        taken (see the specification, schedule jumps)
-     - idle symbols, one filler and the idle in the slot of symbol 53, as after a core reset
+     - idle symbols, a filler where they are off the new schedule's symbol grid, and the idle in
+       the slot of symbol 53, as after a core reset
    * - holdover
      - error frames at the holdover rate, whatever BCRs arrive
    * - between a bunch clock loss and the first error frame, and between the switch back and the

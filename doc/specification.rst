@@ -526,9 +526,9 @@ BCR's numbering. A write whose register takes the new value fewer than 15 core c
 edge is applied at the BCR after it. While the crossing counter is not valid, ``SLOT`` shows the
 slot that the next BCR will apply. A BCR can move the event schedule: the first BCR after a core reset, a BCR with an orbit error, and a BCR that
 applies one of these registers. When it does, the output frame in progress is completed and idle
-symbols follow. The idles are moved onto the symbol grid of the new schedule by a filler of 1 to 13
-bits, which is not a symbol, so the link partner realigns once on the next K28.5, well before the
-first frame of the new schedule. The idle in the slot of symbol 53 takes the line to the running
+symbols follow. Where the symbol grid of the new schedule differs from theirs, the idles are moved
+onto it by a filler of 1 to 13 bits, which is not a symbol, so the link partner realigns once on the
+next K28.5, well before the first frame of the new schedule. The idle in the slot of symbol 53 takes the line to the running
 disparity of the framer's next frame: it is D21.5 when the line is already there and a K28.5 of the
 line's column otherwise. The frames are error frames up to and including the frame of the last
 event whose cycle k = 0 came before the BCR. The same idles, re-phasing and steering are sent

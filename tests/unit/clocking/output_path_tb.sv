@@ -493,7 +493,8 @@ module output_path_tb;
     expect_good(next_frame - 2, last_frame_done(), "through left lane and Ethernet resets");
     expect_clean_line("through left lane and Ethernet resets", 0, next_frame, 0);
 
-    // core reset alone: K28.5 during the reset, then frames at the same bit position
+    // core reset alone: K28.5 during the reset, then frames at the same bit position (the
+    // stand-in keeps its event cycle through the reset, so the release does not move the grid)
     #(277777);
     mark_line();
     core_reset_request = 1'b1;

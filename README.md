@@ -132,13 +132,13 @@ Missed targets, failing tests and parts not yet built, each with its reason.
    PHY receive and bunch clocks are met, with no hold violation. Two clock crossings exceed their
    bounds: a left lane handshake address into the lane register block (7.43 ns against 6.60 ns)
    and the phase code of the output path (2.75 ns against 1.60 ns, which the output bit phase of
-   issue 5 rests on). The worst paths are the readout ring lookup (core), the lane register
+   known issue 5 rests on). The worst paths are the readout ring lookup (core), the lane register
    blocks' access strobe into the links' error events (lanes) and the readout sender into the
    transmit arbiter (Ethernet). No release run (`make release-runs`, four seeds without
    allow-fail) was made. Every unit alone meets its out-of-context target on at least three of
-   four seeds, except the Ethernet side (issue 23), the readout's Ethernet side on seed 4 (164.7 of
-   166 MHz), playback's Ethernet side on seed 4 (159.2 MHz) and the link pair on seed 1 (199.4 of
-   200 MHz).
+   four seeds, except the Ethernet side (known issue 23), the readout's Ethernet side on seed 4
+   (164.7 of 166 MHz), playback's Ethernet side on seed 4 (159.2 MHz) and the link pair on seed 1
+   (199.4 of 200 MHz).
 3. The settings commit has open review findings (R6-1 to R6-3, R6-5 to R6-7, R6-9 in
    doc/design_review.rst): a copy and bank switch can complete between a clock loss and the
    retained-write block, a write in the switch cycle has no stated outcome, a crossing reset that
@@ -244,11 +244,15 @@ Missed targets, failing tests and parts not yet built, each with its reason.
 22. The synchronous Ethernet reset drives 1,801 pins from one flip-flop, and that path is timed
     only in the whole design (every unit alone takes the reset as a port): in run P3 its net
     reaches its farthest load in 5.33 ns of the 8 ns period, on one seed whose Ethernet clock is
-    not met (issue 2). The argued rows of the reset-domain crossing check come
+    not met (known issue 2). The argued rows of the reset-domain crossing check come
     from reading the RTL, and several rows match whole units by wildcard, so a new crossing inside
     such a unit passes under that unit's reason. The output schedule can still reload, in the one
     or two lane edges before its sampled reset acts, from a phase code of partly cleared core
-    registers; the value is whole but can move the idle grid, so a filler may follow the release.
+    registers; the value is whole, and a reset that begins while idles are sent can then move
+    their grid with a filler at its start. No test checks the output line across a core reset
+    whose release moves the symbol grid: the core stand-in of `make clocking-test` keeps its
+    event cycle through the reset, and the board's core_reset scenario does not check the frames
+    of the reset window.
     The timing reset comes from the PLL_R lock output through a LUT, which can glitch. The board
     case of the Ethernet reset resets the domain with the readout idle, so the flush of waiting
     records runs only in `make readout-test`.
