@@ -108,7 +108,7 @@ CI run named in the last row.
 | Whole design, every clock met | **not met**: core 116.21 of 120.25 MHz, lane left 129.99 and lane right 144.22 of 150.31, Ethernet 114.57 of 125; PHY receive and bunch clocks met, no hold violation; one seed, with `--timing-allow-fail` | runs/whole_placement (run P3 on f49afa4), known issue 2 |
 | Real-time path alone, release seeds 1 to 4 (static placer, floorplan, no allow-fail) | not met: core 116.25, 116.17, 103.08 and 101.32 MHz of 120.24; lane left 159.13, 160.23, 154.97, 149.30 and lane right 152.53, 148.81, 148.04, 152.63 of 150.31; Ethernet 150.15 to 181.09 of 125; no hold violation; seed 1 packed | runs/release_final (commit 0effa50, before the area work) |
 | Units alone at a third above their clocks | met on at least three of four seeds each except the Ethernet side (two of four): lanes 161.3 to 175.3, event image 248.5 to 264.5, sorter 197.0 to 205.3, sums 166.0 to 175.0, framer 183.6 to 197.8, link receiver pair with its decode table 205.9 to 216.6 (seed 1 199.4), Ethernet side 171.4 and 176.0 on seeds 1 and 4 and 165.5 and 163.9 of 166 on seeds 2 and 3 (known issue 23), register bus 168.7 to 177.9, core registers 189.0 to 197.6, lane registers 200.2 to 207.3, readout core 166.8 to 171.9 and Ethernet 178.5 to 199.6 (seed 4 164.7 of 166), clock control 198.3 and 200.4 (two seeds), timing unit 174.5 and 170.0 (two seeds); playback Ethernet 159.2 on seed 4 | runs/lane_flipflops, sums_flip_flops, link_area, settings_ram, ooc_readout, reset_crossings, timing_receiver, timing_core, ooc_eth, ooc_bus, lane_counters, ooc_playback (each names its commit) |
-| `make test` on a clean clone with an empty HOME | 27 passed, 0 failed in 11 min 7 s | commit 6e9a12e |
+| `make test` on a clean clone with an empty HOME | 27 passed, 0 failed in 11 min 56 s | commit 04541d6 |
 
 ## Known issues
 
